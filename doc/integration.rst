@@ -1,0 +1,138 @@
+Cloudberry-GEMV integration notes
+=================================
+
+``gemv`` is delivered as one flat ASAP7 hard macro, placed 64 times on the die. Each instance takes its
+weight stream from the weight-gather DMA on its west side and sends ``{tag, row, INT32 partial}`` results to
+the reduction network on its east side. The behaviour at the ports, with every rule that verification uses,
+is in the specification (Cloudberry-GEMV interface). These notes give what the top level needs to place,
+connect, time and test the macro.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Ports
+     - Side
+     - Layers
+     - Placement
+   * - ``w_valid``, ``w_type[1:0]``, ``w_data[127:0]``, ``w_ready``
+     - west
+     - M4, M6
+     - in the band between the north and south bank rows
+   * - ``r_valid``, ``r_data[63:0]``, ``r_ready``
+     - east
+     - M4, M6
+     - at mid-height
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5, M7
+     - east of the south bank row, ``clk`` at the hub's column
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps over the whole macro
+
+Signals inside the macro route on M1 to M7, and M8 and M9 carry its power grid, so no top-level signal
+crosses the macro. The exact pin coordinates are in the LEF.
+
+Clock and reset
+---------------
+
+* ``clk`` is the only clock. It runs at 893 ps in functional mode and at 5 ns in scan shift, with 27 ps setup
+  and 8 ps hold uncertainty. The macro gates its own clock, so the top delivers it ungated.
+* The clock insertion delay to the port registers is in the Liberty view. The port budgets count from the
+  port registers' mean clock arrival, so the top balances its flops at the neighbours against that arrival.
+* ``rst_n`` is synchronous and active low. The top drives it from a flop on the same clock, since the macro
+  retimes it with two flops but does not synchronize it. One edge that samples it low resets the macro, and
+  ``w_ready`` rises 12 edges after the last such edge. There is no other reset and no partial reset.
+* The macro's state is unknown until its first reset. The top holds ``w_valid`` low and ignores ``r_valid``
+  until then.
+
+Port budgets
+------------
+
+The neighbour on each side takes the stated share of the period, and the macro keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - ``func`` (893 ps)
+     - ``shift`` (5 ns)
+   * - ``w_valid``, ``w_type``, ``w_data`` in, ``w_ready`` out
+     - 400 ps outside
+     - 2,000 ps outside
+   * - ``r_ready`` in, ``r_valid``, ``r_data`` out
+     - 445 ps outside
+     - 2,000 ps outside
+   * - ``rst_n``, ``scan_in`` in, ``scan_out`` out
+     - 446.5 ps outside
+     - 2,000 ps outside
+   * - ``scan_en`` in
+     - held 0
+     - 2,000 ps outside
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output against a 10 fF load. The top's
+driver and load at each pin must be no weaker and no heavier. ``w_ready`` and ``r_valid`` come straight from
+flops, and ``w_valid`` and ``r_ready`` go only to the skid buffers' load enables. So both streams can
+transfer in every cycle with no combinational path through the macro.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are M9 straps across the macro, and the top's grid connects to them from above or along
+them. Inside, the grid runs M1 and M2 rails, M5 straps, and M8 and M9 straps.
+
+The macro's static IR drop is held to 3% per rail, measured from its M9 pins, with its cells at the sustained
+workload's power and 1.2 mW for each bank macro and 0.8 mW for the ROB macro. Drops add through the levels,
+so the top must keep the drop from the bumps to these pins within the chip's budget less this 3%. Both SRAM
+models are typical only, so the macro's power and IR figures are estimates.
+
+Most of the 64 engines sit idle between tokens. An idle engine closes its core clock gate, and its
+standard-cell power is at most 15% of its power in the sustained workload.
+
+Scan
+----
+
+The macro has full scan on 8 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` as the
+shift enable. Shift runs at 200 MHz. Every scan flop is of the ``SDFH*`` family with only a QN output, so each
+stage inverts, and the length and inversion of each chain come from stitching and are delivered with the
+views. During shift the memories are neither read nor written and every clock gate is open. Capture is an
+ordinary functional cycle with ``scan_en`` low. Every chain ends on a flop that reset clears, so
+``scan_out`` is known after reset. A reset must follow scan before functional use, since shift destroys the
+functional state.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed database. They are to be produced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - the macro's layout. The kit ships no layout for the two SRAM macros, so the GDS refers to them by
+       name and the top merges them.
+   * - LEF
+     - outline, pins with layers, and blockages of M1 to M9
+   * - Liberty
+     - timing views at SS, TT and FF, with the port arcs and the clock insertion delay
+   * - netlist
+     - the final Verilog netlist with scan stitched
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - constraints for the modes ``func`` and ``shift``
+
+Not signed off yet
+------------------
+
+This section is filled in from the sign-off run. It lists each check that is still open, with its figure
+and cause.

@@ -1,0 +1,382 @@
+Cloudberry-GEMV interface
+=========================
+
+``gemv`` multiplies predicted-active INT8 weight rows by a 128-element INT8 activation slice. Activation
+slices, weight rows and configuration arrive as packets on one 128-bit input stream, and each row gives one
+64-bit result on the output stream, in the order in which the rows arrived. This document is the
+specification of what is seen at the ports. The bench and the reference model are written from it.
+
+Every signal is synchronous to the rising edge of ``clk``. We number the rising edges. A value "at edge n"
+is the value sampled at that edge, which was driven in the cycle before it. A flop output that "rises at
+edge n" is 1 in the cycle after edge n.
+
+Constants
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 6 to 10
+     - number of dot-product lanes, set only in ``gemv_pkg`` (planned 8). Every rule here holds for each
+       value in the range.
+   * - ``RESET_RELEASE_CYCLES``
+     - 12
+     - edges from the last edge that samples ``rst_n`` low to the edge at which ``w_ready`` rises
+       (also in ``gemv_pkg``)
+   * - slots
+     - 64
+     - ROWs that can hold a slot at once
+
+Ports
+-----
+
+============  ===  =====  =====  ==========================================  ==========================================
+Port          Dir  Width  Side   Budget outside the macro                    Meaning
+============  ===  =====  =====  ==========================================  ==========================================
+``clk``       in   1      south  period 893 ps (``func``), 5 ns (``shift``)  core clock
+``rst_n``     in   1      south  input delay 50% of the period               synchronous reset, active low
+``scan_en``   in   1      south  held 0 in ``func``                          scan shift enable
+``scan_in``   in   8      south  input delay 50% of the period               scan chain inputs, one a chain
+``scan_out``  out  8      south  output delay 50% of the period              scan chain outputs, one a chain
+``w_valid``   in   1      west   input delay 400 ps                          a beat is offered
+``w_type``    in   2      west   input delay 400 ps                          packet type, read on a packet's first beat
+``w_data``    in   128    west   input delay 400 ps                          beat contents
+``w_ready``   out  1      west   output delay 400 ps                         the engine takes the offered beat
+``r_valid``   out  1      east   output delay 445 ps                         a result is offered
+``r_data``    out  64     east   output delay 445 ps                         result (see Results)
+``r_ready``   in   1      east   input delay 445 ps                          the receiver takes the offered result
+============  ===  =====  =====  ==========================================  ==========================================
+
+The budgets in the table hold in mode ``func``. In mode ``shift`` every port, ``scan_en`` included, has
+an input or output delay of 40% of the period. Clock uncertainty is 27 ps for setup and 8 ps for hold in
+both modes. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 10 fF. ``gemv`` has no
+parameter that a user sets.
+
+Streams
+-------
+
+Both streams follow the usual valid/ready rules:
+
+* A transfer happens at a rising edge where valid and ready are both 1.
+* Once valid is 1, the sender holds valid and the data stable until the transfer, unless a reset comes
+  first. The bench keeps this rule, but the design does not rely on it and takes a beat as it stands at the
+  transfer edge.
+* ``w_ready`` and ``r_valid`` come straight from flops, so neither depends on an input in the same cycle.
+* Once ``r_valid`` is 1, it stays 1 and ``r_data`` stays stable until the transfer or until E0 of a reset.
+
+Apart from reset, the specification does not fix the cycles in which ``w_ready`` or ``r_valid`` is 1. A
+bench must accept any pattern that keeps the rules above and the progress bound.
+
+Input packets
+-------------
+
+``w_type`` is read on the first beat of a packet, and it fixes the packet's length. The ``w_type`` of later
+beats is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 72
+
+   * - ``w_type``
+     - Packet
+     - Beats
+     - Contents
+   * - ``01``
+     - ACT
+     - 8
+     - activation slice. Beat k (0 to 7) holds element 16k+i in bits 8i+7:8i, for i = 0 to 15.
+   * - ``10``
+     - ROW
+     - 9
+     - beat 0 is the header, with the row index in bits 13:0 and the other bits ignored. Beats 1 to 8 hold
+       the 128 weights, laid out as in an ACT.
+   * - ``11``
+     - CFG
+     - 1
+     - lane enable mask in bits ``LANES-1:0``, result tag in bits 31:16, other bits ignored
+   * - ``00``
+     - reserved
+     - 1
+     - accepted and dropped, with no effect
+
+Elements and weights are signed INT8 in two's complement. Rows of one token arrive in ascending index order.
+The engine does not check this order, and nothing below depends on it.
+
+Results
+-------
+
+A ROW gives exactly one result. Results leave in the order in which the ROW headers were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - ``r_data`` bits
+     - Field
+     - Value
+   * - 63:48
+     - tag
+     - result tag in force when the ROW header was accepted (see Configuration)
+   * - 47:46
+     - zero
+     - ``2'b00``
+   * - 45:32
+     - row
+     - row index from the ROW header
+   * - 31:0
+     - sum
+     - the dot product, in 32-bit two's complement
+
+The reference computation of a ROW with weights w[0..127] against activation a[0..127] is
+
+.. math::
+
+   \mathrm{sum} = \sum_{i=0}^{127} w[i] \cdot a[i]
+
+with signed 8-bit operands and exact integer arithmetic. The sum lies between -2,080,768 and +2,097,152
+(all elements at -128), so it needs 23 signed bits and is exact in 32 bits with no wrap. The activation a is
+the ACT that the ROW uses (see Activation used by a row).
+
+The output port in every cycle, outside reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - State
+     - ``r_valid``
+     - ``r_data``
+   * - a result is offered
+     - 1
+     - that result, stable until its transfer
+   * - no result offered, one has been transferred since the last reset
+     - 0
+     - the last transferred result
+   * - no result offered, none transferred since the last reset
+     - 0
+     - 0
+
+Activation used by a row
+------------------------
+
+A ROW uses the last ACT accepted before its header since the last reset. A ROW accepted after a reset and
+before any ACT uses the first ACT accepted after it. For example, after a reset the stream R1 R2 A1 R3 A2 A3
+R4 gives R1, R2 and R3 with A1, and R4 with A3.
+
+The engine holds two activation slice registers, one for each value of a one-bit epoch, and every ROW
+carries the epoch current when its header is accepted. Reset sets the epoch to 0 with neither register
+loaded. An ACT is placed as follows:
+
+* The first ACT after a reset loads the epoch 0 register and leaves the epoch at 0.
+* Every later ACT toggles the epoch at its first beat and loads the other register. That first beat waits
+  until no ROW of the new epoch is queued or still has an activation read to make, so a register is never
+  overwritten while a row still reads it.
+
+The choice depends only on whether an ACT has been accepted since the reset, not on when the previous
+ACT's last beat was written. An ACT that follows the first one in the next cycle still toggles. A ROW
+starts only when its epoch's register is loaded. So ROWs that arrive before the first ACT after a
+reset wait for that ACT. The sender must send an ACT before the 65th ROW after a reset, because ROWs that
+cannot start hold all 64 slots and the next ROW header would wait for good.
+
+Configuration
+-------------
+
+The configuration state is the only state that software sets. It cannot be read back. It is seen only in
+the result tag and in which lanes compute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 20 46
+
+   * - Field
+     - CFG beat bits
+     - Value after reset
+     - Effect
+   * - tag
+     - 31:16
+     - 0
+     - ``r_data[63:48]`` of every ROW accepted after the CFG
+   * - lane mask
+     - ``LANES-1:0``
+     - all lanes enabled
+     - bit l set enables lane l. All bits zero enables all lanes.
+
+A ROW counts as outstanding from the acceptance of its header until its result has entered the output
+buffer. A result that has been read from the ROB memory but has not yet entered the output buffer is still
+outstanding.
+
+A CFG waits until no ROW is outstanding and the output buffer is empty, then applies in one cycle. No later
+beat is taken into the engine until it has applied, so the input stage fills and ``w_ready`` falls. A CFG
+therefore takes effect after every result of an earlier ROW has been transferred on the output port, and
+before the next ROW header is parsed. The tag of a result is the tag of the last CFG accepted before its
+ROW header since the last reset, or 0 if there is none. The receiver must drain the results ahead of a CFG,
+since the input stream stops behind it until they have left.
+
+The lane mask changes only which lanes compute. Results, their values, tags and order, are the same for
+every mask. A lane that is masked off starts no row and never takes work from another lane. Because a CFG
+applies only when nothing is outstanding, every queued row was dealt under the mask in force.
+
+Where requests meet
+-------------------
+
+The result stream depends only on the input stream and the resets, never on ``r_ready`` timing, the lane
+mask or the order in which requests were served below. Every place where two requests can meet on one
+address or resource has a fixed outcome or a proof that they never meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - bank port (each of 8)
+     - a weight-beat write and lane reads in one cycle
+     - the write is served first. Otherwise one lane is granted, round-robin starting after the lane last
+       granted at that bank, so a lane waits for at most ``LANES``-1 other lane grants there.
+   * - bank address
+     - the write of a slot's new row and reads of that slot
+     - never meet. A slot is written only after its previous row's result has left the ROB, long after its
+       last read, and a row is queued only once its last write has reached the SRAM or is ahead of every
+       read in that bank's pipeline.
+   * - lane queue head
+     - the owner's pop and another lane's steal
+     - never meet. The dispatcher serves one lane a cycle, round-robin over the enabled lanes that ask.
+   * - row choice of an idle lane
+     - an empty own queue
+     - the lane takes the oldest unstarted row, at the head of the most loaded queue, lowest lane index on a
+       tie. Only a row whose epoch register is loaded is taken.
+   * - ROB write port
+     - results of several lanes in one cycle
+     - round-robin over the lanes whose holding register is full. The others hold their result.
+   * - ROB entry
+     - the read of the head entry and a write
+     - never meet on one entry. The valid bit is set by the edge that writes the entry, and only a valid
+       entry is read, so the read comes at least a cycle after the write.
+   * - output buffer
+     - ROB reads in flight and buffered results
+     - a read is issued only against a free entry not promised to a read in flight, so no result is lost
+       while ``r_ready`` is low.
+   * - slots
+     - a ROW header when 64 rows hold a slot
+     - the header waits until the ROB releases a slot
+   * - configuration state
+     - a CFG and rows in flight
+     - the CFG waits (see Configuration)
+   * - slice registers
+     - an ACT and rows of the register it would load
+     - the ACT toggles the epoch and waits (see Activation used by a row)
+   * - both ports
+     - reset and a transfer at edge E0
+     - the input beat is discarded, the result counts as delivered (see Reset)
+   * - input stage
+     - a beat and the core clock gate closing or closed
+     - the beat is kept and passed on once the gate is open (see Idle and wake-up)
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is sampled at every rising edge, and one edge that samples it low
+is a complete reset. Let E0 be the first edge that samples ``rst_n`` low and E1 the last of the consecutive
+edges that do (E1 = E0 for a one-cycle pulse).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 42
+
+   * - Cycles
+     - ``w_ready``
+     - ``r_valid``
+     - ``r_data``
+   * - after edges E0 to E1+11
+     - 0
+     - 0
+     - not specified, and not checked
+   * - after edge E1+12
+     - 1
+     - 0 until the first result
+     - 0 until the first result
+
+* A beat transferred at E0 is discarded. A result transferred at E0 counts as delivered.
+* A ROW accepted before E0 gives no result unless its result was transferred at or before E0. The results
+  delivered are therefore a prefix, in order, of the ROWs accepted before E0.
+* ``w_ready`` is 0 from E0 on, even when the input side is idle, and rises at edge E1+12, not before. A beat
+  offered in the cycle after E1+12 is transferred at edge E1+13 and handled normally, whatever its type.
+* An edge that samples ``rst_n`` low before ``w_ready`` has risen starts the count again, so ``w_ready``
+  rises 12 edges after the last such edge.
+* A single low edge reaches every register, even when the engine was idle with every clock gate closed.
+
+Reset clears:
+
+* the tag (0) and the lane mask (all lanes),
+* the epoch and both slice registers' loaded flags,
+* the packet parser, the input and output skid buffers and any CFG or ACT waiting,
+* the slot counters, the row index table, the lane queues and the rows in the lanes,
+* the ROB valid bits, release pointer and credit count, and ``r_data``.
+
+Reset leaves the contents of the bank and ROB memories, the slice register data and the datapath registers
+as they were. None of these is seen at the ports before it is written again.
+
+After a reset the sender restarts at a packet boundary with a packet of any type. Rows that were dropped are
+sent again if they are still wanted. There is one clock and one reset, so no part of the engine is reset
+alone. Before the first reset the state is unknown, so the sender keeps ``w_valid`` low and the receiver
+ignores ``r_valid`` until ``w_ready`` has risen after a reset.
+
+Idle and wake-up
+----------------
+
+The engine is idle when the stream is quiet (``w_valid`` low, input skid buffer empty, no packet in
+progress), no ROW is outstanding and the output buffer is empty. The core clock gate then closes. Idle is
+not seen at the ports. ``w_ready`` stays 1, ``r_valid`` stays 0 and ``r_data`` holds its value.
+
+A beat offered while the engine is idle is accepted and kept in the input skid buffer, which has a clock
+gate of its own. The core clock gate opens within two cycles of ``w_valid`` rising. A beat leaves the skid
+buffer only on an edge that the parser receives, so no beat is lost on wake-up or in the cycle in which the
+gate closes. The only effect of a wake-up at the ports is a latency of up to two more cycles.
+
+Scan
+----
+
+In functional operation ``scan_en`` is 0 and ``scan_in`` is not used. In the RTL ``scan_out`` is tied to 0.
+Layout stitches 8 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, and each chain ends on a flop that
+reset clears, so ``scan_out`` is known after reset. While ``scan_en`` is 1 the bank and ROB memories are
+neither read nor written, and every clock gate is open. Functional state is lost in a scan shift, so a reset
+follows it.
+
+Throughput
+----------
+
+In the sustained workload the engine accepts at least one ROW per 12.0 cycles, with any number of enabled
+lanes from 6 to ``LANES``. Two bench runs measure it, ``workload`` with all ``LANES`` lanes enabled and
+``sustained6`` with 6 lanes enabled by a CFG mask. In each run:
+
+* the sender offers beats back to back,
+* ``r_ready`` is 1 in 95% of the cycles, at random,
+* at least 1,000 ROWs arrive in tokens, each an ACT followed by its ROWs at ascending random indices, with
+  random weights and activations,
+* a quarter of the tokens have 3 ROWs, a quarter ``LANES``\ +1 ROWs, and the rest a length drawn evenly from
+  1 to 2 x ``LANES`` + 4 ROWs.
+
+Let t\ :sub:`k` be the edge at which the k-th ROW header of the run is transferred and N the number of ROW
+headers. The run prints the following line, and no other run prints it::
+
+   FIGURE cycles_per_row <(tN - t65) / (N - 65), two decimals>
+
+Counting from the 65th header keeps the first 64 slots, which fill at the input pace, out of the figure.
+
+Progress
+--------
+
+The engine must not stall for good while the sender and the receiver keep the rules above. Outside reset,
+while ``r_ready`` is 1 and every ACT that the outstanding ROWs use has been accepted:
+
+* while a ROW is outstanding, a result is transferred within 2,000 cycles,
+* ``w_ready`` is not 0 for more than 10,000 cycles in a row.
+
+Both bounds are generous. The second is longer because an ACT or a CFG can wait for 64 rows to drain on
+one enabled lane.

@@ -1,0 +1,361 @@
+Cloudberry-GEMV plan
+====================
+
+``gemv`` is one flat ASAP7 hard macro on one core clock at 1.12 GHz (893 ps). It stages each predicted-active
+weight row in eight single-port banks, computes it on one of ``LANES`` dot-product lanes against a shared
+activation slice, and releases ``{tag, row, INT32 sum}`` in arrival order through a reorder buffer (ROB).
+What is seen at the ports is set by the specification (Cloudberry-GEMV interface).
+
+Data moves west to east, and the floorplan follows it, with the input stream and weight banks in the west,
+the hub (slice registers, crossbar, bank arbiters) in the middle, the lanes east of the hub, and the ROB and
+the result port at the east edge.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``gemv``
+     - top, instances only
+   * - ``gemv_ingress``
+     - input skid buffer, packet parser, CFG registers, row header capture, bank write beats, ACT beats to the
+       slice registers
+   * - ``gemv_dispatch``
+     - slot allocation, row index table, per-lane row queues, round-robin deal, work stealing, epoch gating
+   * - ``gemv_arbiter`` (x8)
+     - one per bank, write first, then round-robin over lanes
+   * - ``gemv_bank`` (x8)
+     - bank pipeline registers, address and write-data select, read register, SRAM wrapper
+   * - ``gemv_slice``
+     - two 1,024-bit activation slice registers (one per epoch) and a 32-bit word select per lane
+   * - ``gemv_xbar``
+     - read-data return from eight banks to ``LANES`` lanes, 32 bits
+   * - ``gemv_lane`` (x ``LANES``)
+     - word pointer and request, operand registers, 4-way INT8 dot product, INT32 accumulator, result holding
+       register
+   * - ``gemv_rob``
+     - completion arbiter, valid bits, release pointer, credit count, ROB SRAM wrapper, output skid buffer
+   * - ``gemv_power``
+     - idle detection and the core clock gate's enable
+   * - ``gemv_reset``
+     - ``rst_n`` retiming flops, reset stretch, gate force-open, per-unit reset registers
+   * - ``gemv_bank_sram``, ``gemv_rob_sram``, ``gemv_clock_gate``
+     - wrappers for ``fakeram7_256x32``, ``fakeregfile_64x64`` and the ``ICGx*_ASAP7_75t_R`` cell
+
+``LANES`` is set in ``gemv_pkg`` (planned 8, accepted 6 to 10) after the first synthesis, to land nearest
+48,000 placed cells. Every unit is written for any value in that range.
+
+The requirements name one shared 1,024-bit slice register. We keep it shared by all lanes but build two, one
+per epoch, because with one register every token boundary stalls all lanes for a row time (design review,
+finding 2).
+
+Slots and banks
+---------------
+
+A ROW takes the next slot, 0 to 63 in arrival order, when its header is parsed. The slot is both the bank
+staging slot and the ROB entry, and it is freed when the ROB reads that result out. Slots are allocated and
+freed in order, so an allocation pointer, a release pointer and a count are all the state. A header waits
+while 64 slots are held.
+
+Word w (0 to 31, four weights) of slot s is stored in bank ``(w + s) mod 8`` at address ``4s + w/8``. Each
+bank holds 64 slots of 4 words, which fills its 256 words. A weight beat carries words 4j to 4j+3, so it
+writes four different banks in one cycle and the next beat writes the other four. The rotation by slot
+spreads the first words of consecutive rows over all banks, so lanes that start together do not all ask for
+one bank.
+
+A write takes its bank before any lane read. A row is queued only once its last write has reached the SRAM
+or is ahead of every read in that bank's pipeline, so a read never sees old data.
+
+Dispatch and stealing
+---------------------
+
+Rows are dealt round-robin to the enabled lanes' queues in arrival order. A queue entry is the row's slot,
+and the row index and epoch stand in a table by slot. The queues together hold 64 rows.
+
+Each cycle the dispatcher serves one enabled lane that asks for work, round-robin. A lane takes its own
+queue's head. A lane whose queue is empty takes the head of the most loaded queue (its oldest unstarted row),
+lowest lane index on a tie. Only a row whose epoch register is loaded is taken, so a lane never holds a row
+it cannot start (finding 13). A lane that is masked off never asks (finding 12). Since one request is served
+a cycle, an owner's pop and a steal never meet on one queue.
+
+Arbitration loop
+----------------
+
+Each lane holds a registered request ``{bank, address}`` for its next word. In one cycle each bank's arbiter
+grants the write or one lane, the grant returns to the lane, and the lane selects its next request, the
+following word if granted and the same word if not. Within a row the following word is in the next bank. At
+a row boundary it is word 0 of the next row, in bank ``s' mod 8`` of that row's slot, so the lane holds its
+next row before its last word (finding 11).
+
+The architecture fixes this loop at one cycle, from lane request through grant back into the next request.
+Pipelined Lattice and Wave Digital Recursive Filters, section 1.2 (Iteration Bound and Retiming), bounds the
+period of a loop by its computation time divided by the delays in it. This loop has one delay, the request
+register, so its whole logic must fit in one period and no register can be added without halving each
+lane's request rate. Retiming can still move logic out of the loop. Both candidates for the next request
+are computed ahead from registered state, the bank field is held one-hot, and the grant drives only the
+final two-way select. What stays in the loop is the request wire to the hub, the arbiter's priority logic,
+the grant wire back and one multiplexer (about 12 gate levels and two 50 um wires). The arbiters keep
+one-hot priority state and sit in the hub, between the banks and the lanes.
+
+Read pipeline and lanes
+-----------------------
+
+The read path is:
+
+* cycle 0, the grant and ``{lane, address}`` are registered in the bank's pipeline register,
+* cycle 1, the address is at the SRAM pins and captured at the end of the cycle,
+* cycle 2, the SRAM data is registered in the hub,
+* cycle 3, the crossbar selects it into the lane's weight operand register.
+
+That is three cycles from grant to operand register against the architecture's five, which leaves one more
+register stage for wire if placement needs it. The activation word is selected in the hub from the lane's
+delayed word index and from the register of the row's epoch, and reaches the activation operand register in
+the same cycle.
+
+A lane has operand registers, four signed 8x8 products (registered), a four-input adder tree (registered)
+and the accumulator. The accumulator is a first-order recursion, and section 1.3 (Pipelining) of the same
+reference shows that registers added inside such a loop only lengthen its period in samples. So only the
+32-bit add stays in the loop, and the products and tree are pipelined outside it. A row takes at least 32
+cycles, and rows run back to back. On the last word the sum and row index go to the holding register and
+from there through the completion arbiter to the ROB write port. The largest magnitude, all elements at
+-128, is +2^21 and needs 23 signed bits, so the INT32 accumulator never wraps (finding 14).
+
+ROB
+---
+
+The ROB macro holds ``{row, sum}`` at the row's slot. The completion arbiter serves the full holding
+registers round-robin, and a write sets ``valid[slot]`` one cycle later. When ``valid[head]`` is set and the
+output skid buffer has an entry not already promised to a read in flight, the ROB reads ``head``, clears
+``valid[head]`` and frees the slot. The credit count tracks those entries (finding 4). A read never meets a
+write on one entry, because the valid bit follows the write by a cycle.
+
+The credit count also defines "outstanding" for the rest of the engine. A row is outstanding from its header
+until its result has entered the output buffer, and a result read from the SRAM but not yet in the buffer
+still counts. The idle term of the core clock gate and the CFG wait both use this condition, so a result in
+transit is neither stopped by the gate nor given a new tag.
+
+Activation epochs
+-----------------
+
+Two slice registers hold one ACT each, one for each value of a one-bit epoch. A ROW carries the epoch current
+at its header, and its lane reads that epoch's register. The first ACT after a reset loads the epoch 0
+register without toggling. Every later ACT toggles the epoch and loads the other register, after waiting at
+its first beat until no row of that epoch is queued or still to make an activation read. The choice is
+taken from a flag set at the first ACT's first beat, because the register's loaded flag is written a
+cycle or two after the last beat and a second ACT can start in the very next cycle. A counter per epoch tracks those
+rows. So a token's rows start as soon as its ACT has landed, and the stream stalls only when two earlier
+tokens are both still in flight. After reset neither register is loaded, so rows that arrive before the
+first ACT wait for it and then use it (finding 3).
+
+Configuration
+-------------
+
+A CFG beat waits in the parser until no row is outstanding and the output buffer is empty, then writes the
+tag and lane mask in one cycle. The tag is added to each result as it leaves. That is safe because the tag
+cannot change while a result is outstanding or buffered.
+
+Reset
+-----
+
+``rst_n`` is retimed by two flops in ``gemv_reset`` and fanned out through per-unit reset registers, each
+placed at its unit. The internal reset is stretched to a fixed length that outlasts the clock gates' enable
+latency, and the gates' force-open term is taken from the first retiming flop. Every clock gate is held open
+from that flop's assertion until at least two edges after the unit reset registers are released. So a
+one-cycle ``rst_n`` reaches every register of an idle engine whose gates were closed (finding 5).
+
+The ``w_ready`` and ``r_valid`` flops are cleared by the sampled ``rst_n`` itself, through one gate level,
+so both fall at E0 (finding 15). The root-level gate of the input stage is enabled while ``rst_n`` is low,
+so ``w_ready`` is cleared at E0 even when the input side is idle and its gate closed.
+
+Of the 12 edges (``RESET_RELEASE_CYCLES``) from E1 to the rise of ``w_ready``, two are the retiming flops,
+eight the stretch counter, one the unit reset registers and one the ``w_ready`` flop. The force-open term
+reaches the gates through their registered enable and the ICG latch, so every gate passes every edge from
+E0+2 on. A one-cycle pulse therefore gives every unit register ten reset edges with its gate open, and the
+gates stay forced open for at least the two edges after the unit registers release at E1+12.
+
+Reset clears the control state listed in the specification. The bank and ROB contents, the slice data and
+the datapath registers have no reset, since nothing reads them before they are written again.
+
+Clock gating
+------------
+
+Every clock gate is a ``gemv_clock_gate``, an ``ICGx*_ASAP7_75t_R`` with SE on ``scan_en``. The gates form
+three levels:
+
+* Root. The core clock gate stands right after the root buffer of ``clk`` and stops everything but
+  ``gemv_reset``, ``gemv_power`` and the input stage. Its enable is registered next to the gate. It is low
+  while the engine is idle (as the specification defines it) and forced high during reset.
+* Input stage. A root-level gate of its own clocks the input skid buffer and ``w_ready``. It is enabled by
+  ``w_valid``, a held beat, a low ``rst_n`` or the force-open term.
+* Units. Gates below the core gate clock each lane, each bank, the slice registers, the queues and the ROB.
+  Synthesis infers register-level gates below them. The output skid buffer and ``r_valid`` take no unit
+  gate.
+
+A beat leaves the input skid buffer only on an edge that the parser receives, when the parser is ready and
+the registered core enable is high. A held beat or a high ``w_valid`` counts as not idle, so the gate opens
+within two cycles and nothing is lost in the cycle it closes (finding 1).
+
+All port registers (both skid buffers, ``w_ready``, ``r_valid``) sit one gate below the root, the input
+stage behind its own gate and the output stage behind the core gate only. Sign-off holds each port register
+near their mean clock arrival (for ASAP7 within 5% of the period or 30 ps), and a difference of two gates
+and a deeper tree would have cost 80 to 100 ps (finding 7). Lanes and banks hang below the same root gate,
+so the gate adds the same delay to both, and the SRAM clock pins are balanced with the flops that drive and
+capture them.
+
+Scan
+----
+
+Every flop is a scan flop of the ``SDFH*`` family, which has only a QN output, so every stage of a chain
+inverts. The flops are swapped after the floorplan and stitched by location into 8 chains after global
+placement, chain i from ``scan_in[i]`` to ``scan_out[i]``. Each chain ends on a flop that reset clears, so
+``scan_out`` is known after reset (finding 16). The RTL carries the scan ports with ``scan_out`` tied low
+until stitching. ``scan_en`` drives SE of every clock gate and of every scan flop through its own buffer
+tree, and it holds bank ``ce_in`` and ``we_in`` and ROB ``wen_in`` and ``ren_in`` low, so a shift never
+writes a memory.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk`` (SDC clock ``clk``), with 27 ps setup and 8 ps hold uncertainty in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Mode
+     - Period
+     - Constraints
+   * - ``func``
+     - 893 ps
+     - ``scan_en`` held 0 by case analysis. Port budgets as in the specification.
+   * - ``shift``
+     - 5 ns (200 MHz)
+     - ``scan_en`` left free and timed with 40% of the period, so the test-enable paths are checked
+       (finding 8). Every port has 40% of the period.
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. Both SRAM models are typical
+only (218 ps clock to output, 50 ps setup and hold), so they are timed with a 10% derate and every timing or
+power figure that involves them is an estimate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 18 40
+
+   * - Instance
+     - Macro
+     - Size
+     - Use
+   * - ``u_bank[0..7]``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0 um
+     - 64 slots x 4 words a bank, single port
+   * - ``u_rob_mem``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0 um
+     - ``{row, sum}`` a slot, one read and one write port on ``clk``
+
+The kit's fakeram model ORs writes into the array and its regfile model has the wrong ports, so the project
+keeps its own behavioural models of both in ``macros/``.
+
+Floorplan
+---------
+
+The core size follows from the cell area at the starting utilization. At the first estimate of 5,300 um2 of
+cells, the macros add 8 x 351.1 + 234.1 = 3,043 um2, and at 46% the core is (5,300 + 3,043) / 0.46 = 18,140
+um2. A 1.3:1 landscape rectangle of that area is about 154 x 118 um.
+
+.. note::
+
+   The first synthesis sets these two figures, and they replace the estimate above.
+
+   .. list-table::
+      :widths: 40 60
+
+      * - Placed cell count
+        - set at the first synthesis
+      * - Outline (um)
+        - set at the first synthesis
+
+::
+
+    north +--------------------------------------------------------------+
+          | [B0]ch[B1] [B2]ch[B3] |                  |                   |
+      w_* | ingress   dispatch    |  hub: slices,    |  lanes       [ROB]| r_*
+     west |                       |  act select,     |  L0..L7       out | east
+          |                       |  xbar, arbiters  |                   |
+          | [B4]ch[B5] [B6]ch[B7] |                  |                   |
+    south +---------------------- clk rst_n scan ------------------------+
+
+* Banks stand flush with the north and south core edges in mirrored pairs whose pin edges face a shared
+  channel of at least 14 um. The channel holds the bank pipeline registers and the hold buffers that the
+  SRAM inputs need. A pair is 8.36 + 14 + 8.36 = 30.7 um wide, so two pairs make a bank column of about
+  62 um and the hub starts east of it (finding 10).
+* The band between the bank rows, 118 - 2 x 42 = 34 um high at the first estimate, holds the ingress and the
+  dispatcher. The hub takes the next 40 um or so at full height. The lanes stand in two columns east of it,
+  and the ROB macro stands near the east edge with its pin edge facing west and the output skid buffer
+  between it and the east pins.
+* The macros block M1 to M4, so the west pins (M4 and M6, 132 of them) stay in the band between the bank
+  rows. The east pins (66) are on M4 and M6 at mid-height. The south pins (19) are on M5 and M7, east of the
+  south bank row, with ``clk`` at the hub's column.
+* Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 straps (also over the macros' M4 power
+  pins), M8 and M9 straps, and the block's power pins on M9.
+* Static IR drop is at most 3% per rail, analysed with 1.2 mW for each bank macro and 0.8 mW for the ROB
+  macro (10.4 mW in all) on top of the cells' power in the sustained workload.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A ROW is 9 beats, so the input allows one row per 9 cycles, and a token of L rows adds its 8-beat ACT, for
+9 + 8/L cycles a row from the stream alone (11.7 at L = 3). The sustained runs' token mix averages 8.25 rows
+a token at 8 lanes, so there the stream alone sets about 10.0 cycles a row.
+
+The banks see 32 writes and 32 reads a row, 64 accesses on 8 ports, against 72 port cycles in the 9 cycles
+of a ROW. While weight beats arrive, writes take half the banks in alternate cycles, so a reading lane gets
+about 4 words in 7 cycles and a row takes about 56 cycles. ``LANES`` lanes then give one row per
+56 / ``LANES`` cycles, 7.0 at 8 lanes and 9.3 at 6. At 8 lanes the lanes have room to spare. At 6 they run
+close to the stream's pace, and catch up during each ACT, whose beats write no bank. Both stay under the
+12.0 goal. With two slice registers a token's rows start when its ACT lands, so the ACT's 8 beats are the
+only cost at a token boundary.
+
+The specification's count starts at the 65th accepted ROW header because the first 64 headers fill the
+slots at the input pace and would hide a slower steady state (finding 9).
+
+Timing
+~~~~~~
+
+Of the 893 ps period, uncertainty takes 27 ps and flop setup about 20 ps, leaving 846 ps. The 5% OCV applies
+to data and to the clock branches that launch and capture do not share. With about 300 ps of unshared clock
+tree on each side, that costs about 30 ps, and the remaining 816 ps at a 5% data derate leaves about 775 ps of
+nominal logic and wire a cycle (finding 17). The arbitration loop, the hub's activation select (a 64-to-1
+choice of 32-bit words for each lane) and the multipliers are budgeted against it, and placed timing must be
+within 5% of the period before RTL freeze.
+
+Port budgets count from the port registers' mean clock arrival. ``w_valid`` and ``r_ready`` reach the skid
+buffers' load enables through one gate level, inside the 893 - 400 - 27 = 466 ps and 893 - 445 - 27 = 421 ps
+that the budgets leave (finding 6). The outputs have the same 466 ps and 421 ps for clock to output, the
+wire and the port buffer, and a register whose clock arrives later than the mean loses the difference. So the
+port registers are placed at their pins and at one gating depth.
+
+Vt
+~~
+
+Flops, clock buffers and most logic are LVT. SLVT goes only on the worst paths (the arbitration loop and the
+hub select first), at most 25% of cells. RVT goes where slack allows, to save leakage for the idle budget.
+
+Idle power
+~~~~~~~~~~
+
+With the core gate closed, idle power is leakage plus the ungated branch (the clock root, ``gemv_reset``,
+``gemv_power`` and the input stage's gate), a few dozen flops against several thousand. That is well under
+the 15% of full load at the typical corner, where full load is the sustained workload. SLVT leakage counts
+against this, which is one more reason to keep SLVT to the worst paths.

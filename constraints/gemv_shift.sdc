@@ -1,0 +1,61 @@
+# TREE STATE
+# The flow reads this file again after clock tree synthesis with clock_tree_built set to 1, and the port budgets
+# then count from the registers' mean clock arrival instead of the ideal edge.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# CLOCK
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Both SRAM macros have a typical view only, so they take 10% each way in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Every port takes 40% of the 5 ns shift period, counted from the mean clock arrival once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# scan, south
+# scan_en is left free here so that its paths into the scan flops, the clock gates and the SRAM enables are timed.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 2000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# reset, south
+set_input_delay {*}$outside -max 2000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# weight stream, west
+set weight_inputs [get_ports {w_valid w_type* w_data*}]
+set_input_delay {*}$outside -max 2000 $weight_inputs
+set_input_delay {*}$outside -min 0 $weight_inputs
+set_output_delay {*}$outside -max 2000 [get_ports w_ready]
+set_output_delay {*}$outside -min 0 [get_ports w_ready]
+
+# result stream, east
+set_input_delay {*}$outside -max 2000 [get_ports r_ready]
+set_input_delay {*}$outside -min 0 [get_ports r_ready]
+set result_outputs [get_ports {r_valid r_data*}]
+set_output_delay {*}$outside -max 2000 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs

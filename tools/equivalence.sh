@@ -1,0 +1,81 @@
+#!/bin/bash
+set -euo pipefail
+
+syn_dir=$(realpath "$SYN_DIR")
+libs="$SYN_LIBS $MACRO_LIBS"
+
+# Scan outputs are tied low in the RTL and driven by the chains in layout, so
+# both sides are compared without them.
+strip_scan_outputs() {
+  python3 - "$1" "$2" "$DESIGN_TOP" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+top = sys.argv[3]
+header = re.search(r'module\s+' + re.escape(top) + r'\s*\((.*?)\);', text, re.S)
+ports = [p.strip() for p in header.group(1).split(',') if p.strip() != 'scan_out']
+text = text[:header.start(1)] + ', '.join(ports) + text[header.end(1):]
+text = re.sub(r'\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;', r'wire \1scan_out;', text, count=1)
+open(sys.argv[2], 'w').write(text)
+PY
+}
+
+write_job() {
+  local dir=$1
+  {
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$DESIGN_TOP'"
+    echo "verilog_design2_top: '$DESIGN_TOP'"
+    echo "liberty_files: [$(echo $libs | sed 's/ /, /g')]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk']"
+    echo "constants: {scan_en: 0}"
+    echo "reset: {rst_n: 0}"
+    echo "reset_cycles: 24"
+    echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
+    echo "hints: ['in/stages']"
+    echo "threads: ${NUM_THREADS:-4}"
+    echo "budget_wall_s: ${EQUIVALENCE_WALL_S:-1800}"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'equivalence.log'"
+  } > "$dir/job.yaml"
+}
+
+prepare() {
+  local dir=$1 netlist=$2
+  rm -rf "$dir"
+  mkdir -p "$dir/in"
+  cp "$syn_dir/reference/ref.v" "$syn_dir/reference/ref.v.boxes" "$dir/in/"
+  cp -r "$syn_dir/stages" "$dir/in/stages"
+  strip_scan_outputs "$netlist" "$dir/in/net.v"
+  write_job "$dir"
+}
+
+case "$1" in
+  reference)
+    mkdir -p "$syn_dir/reference"
+    lib_args=()
+    for lib in $SYN_LIBS $MACRO_LIBS; do
+      lib_args+=(--lib "$lib")
+    done
+    gatesyn ref --top "$DESIGN_TOP" "${lib_args[@]}" --remove-port scan_out \
+      --findings "$syn_dir/reference/findings.txt" -o "$syn_dir/reference/ref.v" $RTL_FILES
+
+    # Registers that the reset sets, for the ends of the scan chains
+    prepare "$syn_dir/resets" "$syn_dir/$DESIGN_TOP.v"
+    (cd "$syn_dir/resets" && eqcheck resets --config job.yaml --design 2 > resets.txt)
+    awk '$1 == "set" { print $3 }' "$syn_dir/resets/resets.txt" > "$syn_dir/reset_registers.txt"
+    head -1 "$syn_dir/resets/resets.txt"
+    ;;
+  prove)
+    work=$(realpath -m "$3")
+    prepare "$work" "$(realpath "$2")"
+    cd "$work"
+    eqcheck --config job.yaml > verdict.txt 2>&1 && status=0 || status=$?
+    grep -E "Verdict|difference" verdict.txt | tail -3
+    exit $status
+    ;;
+esac

@@ -1,0 +1,267 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# CORE SIZE
+# Every DFFHQN becomes the SDFH of the same drive after the floorplan, so the
+# core is sized for the scan flops.
+proc unit_of {inst} {
+  set parts [split [string map {\\ {}} [$inst getName]] .]
+  set unit [lindex $parts 0]
+  if {[string match gen_* $unit] && [llength $parts] > 2} {
+    set unit [join [lrange $parts 0 1] .]
+  }
+  return $unit
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+set unit_area  [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set unit [unit_of $inst]
+  if {![dict exists $unit_area $unit]} {
+    dict set unit_area $unit 0.0
+  }
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height  [expr {[$site getHeight] / double($dbu)}]
+set site_width  [expr {[$site getWidth] / double($dbu)}]
+set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
+set core_width  [snap [expr {$core_height * $core_aspect}] $site_width]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+set core_top    [expr {$core_margin + $core_height}]
+
+# BANK MACROS
+# Bank pairs face each other across a channel that holds the bank pipeline
+# registers and the hold buffers on the SRAM inputs. Banks 0 to 3 sit on the
+# north edge, 4 to 7 on the south edge, each row mirrored so that address and
+# clock pins face the band between the rows.
+proc bank_index {inst} {
+  regexp {(\d+)} [$inst getName] -> index
+  return $index
+}
+set banks [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} [find_macros fakeram7_256x32]]
+if {[llength $banks] != 8} {
+  error "expected 8 bank macros, found [llength $banks]"
+}
+
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set pair_width  [expr {2 * $bank_width + $bank_channel}]
+
+foreach inst $banks {
+  set index  [bank_index $inst]
+  set column [expr {$index % 4}]
+  set north  [expr {$index < 4}]
+  set x [expr {$core_left + ($column / 2) * $pair_width + ($column % 2) * ($bank_width + $bank_channel)}]
+  if {$north} {
+    set y [expr {$core_top - $bank_height}]
+    set orient [expr {$column % 2 ? "MX" : "R180"}]
+  } else {
+    set y $core_bottom
+    set orient [expr {$column % 2 ? "R0" : "MY"}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+set bank_column_right [expr {$core_left + 2 * $pair_width}]
+
+# REORDER MACRO
+# Near the east edge at mid-height, pins facing west towards the lanes; the
+# output skid buffer sits between it and the east pins.
+set rob [find_macros fakeregfile_64x64]
+if {[llength $rob] != 1} {
+  error "expected 1 reorder macro, found [llength $rob]"
+}
+set rob_master [[lindex $rob 0] getMaster]
+set rob_width  [expr {[$rob_master getWidth] / double($dbu)}]
+set rob_height [expr {[$rob_master getHeight] / double($dbu)}]
+set rob_x [snap [expr {$core_right - $rob_east_gap - $rob_width}] $site_width]
+set rob_y [snap [expr {($core_bottom + $core_top - $rob_height) / 2}] $row_height]
+place_macro -macro_name [[lindex $rob 0] getName] -location [list $rob_x $rob_y] -orientation R0 -exact
+
+# PIN TRACKS
+# The macro pins are short M4 stubs that the router reaches only on an M4
+# track. A mirrored row puts them off the track grid, so each macro moves down
+# to the nearest height at which its first signal pin is centred on a track.
+proc align_pins_to_tracks {inst layer_name} {
+  set block [ord::get_db_block]
+  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set tracks [$grid getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {($centre - [lindex $tracks 0]) % $pitch}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $offset}]
+    return [expr {$offset / double([$block getDefUnits])}]
+  }
+  return 0.0
+}
+
+foreach inst [concat $banks $rob] {
+  set shift [align_pins_to_tracks $inst $macro_pin_layer]
+  if {$shift > 0} {
+    puts [format "macro %s moved down %.3f um to put its pins on tracks" [$inst getName] $shift]
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# UNIT REGIONS
+# Cells of a unit are held in its part of the floorplan during global
+# placement: bank pipelines in the channels of their pairs, ingress and dispatch
+# in the band between the bank rows, the hub (slice registers, crossbar,
+# arbiters) east of the banks, and the reorder logic around its macro. The
+# lanes take the rest east of the hub. The placer closes each region to cells
+# of other units, and the regions are taken off after global placement so that
+# repair and legalization run free.
+proc area_of {pattern} {
+  set total 0.0
+  dict for {unit area} $::unit_area {
+    if {[string match $pattern $unit]} {
+      set total [expr {$total + $area}]
+    }
+  }
+  return $total
+}
+
+proc add_region {name boxes patterns} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [unit_of $inst]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "region %-12s %5d cells" $name $count]
+}
+
+set band_bottom [expr {$core_bottom + $bank_height + $macro_halo}]
+set band_top    [expr {$core_top - $bank_height - $macro_halo}]
+
+foreach pair {0 1} {
+  set channel_left  [expr {$core_left + $pair * $pair_width + $bank_width + $macro_halo}]
+  set channel_right [expr {$channel_left + $bank_channel - 2 * $macro_halo}]
+  foreach row {north south} first [list [expr {2 * $pair}] [expr {4 + 2 * $pair}]] {
+    if {$row eq "north"} {
+      set box [list $channel_left [expr {$core_top - $bank_height}] $channel_right $core_top]
+    } else {
+      set box [list $channel_left $core_bottom $channel_right [expr {$core_bottom + $bank_height}]]
+    }
+    add_region bank_${row}_$pair [list $box] \
+      [list "gen_bank\\\[$first\\\].u_bank" "gen_bank\\\[[expr {$first + 1}]\\\].u_bank"]
+  }
+}
+add_region ingress [list [list $core_left $band_bottom $bank_column_right $band_top]] {u_ingress u_dispatch}
+
+set hub_need  [expr {[area_of u_slice] + [area_of u_xbar] + [area_of gen_bank*.u_arbiter]}]
+set hub_left  $bank_column_right
+set hub_right [snap [expr {$hub_left + $hub_need / ($core_height * $hub_density)}] $site_width]
+add_region hub [list [list $hub_left $core_bottom $hub_right $core_top]] {u_slice u_xbar gen_bank*.u_arbiter}
+
+set reorder_box [list [expr {$rob_x - $reorder_margin}] [expr {$rob_y - $reorder_margin}] \
+  $core_right [expr {$rob_y + $rob_height + $reorder_margin}]]
+add_region reorder [list $reorder_box] {u_rob}
+set lanes_left  $hub_right
+set lanes_right [lindex $reorder_box 0]
+
+# ROWS, TAPS AND KEEP-OUTS
+# Rows are cut around every macro with the halo, which is the macros' keep-out.
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# PINS
+# The west stream enters between the bank rows, below which M1 to M4 are
+# blocked. Results leave at mid-height on the east edge. The clock enters at
+# the hub column, the reset and scan ports beside it on the south edge.
+set mid_y       [expr {($core_bottom + $core_top) / 2}]
+set east_span   [expr {min(0.6 * $core_height, 70.0)}]
+set hub_x       [expr {($hub_left + $hub_right) / 2}]
+
+set_io_pin_constraint -pin_names [get_ports {w_*}] \
+  -region left:[expr {$band_bottom + 1}]-[expr {$band_top - 1}]
+set_io_pin_constraint -pin_names [get_ports {r_*}] \
+  -region right:[expr {$mid_y - $east_span / 2}]-[expr {$mid_y + $east_span / 2}]
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] \
+  -region bottom:[expr {$hub_x - 30}]-[expr {$hub_x + 30}]
+
+set clk_layer [lindex $pin_layers_south 0]
+place_pin -pin_name clk -layer $clk_layer -location [list [snap $hub_x 0.048] 0] -force_to_die_boundary
+
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+run_hook floorplan_pins
+place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -min_distance 2 -min_distance_in_tracks
+
+# RECORD
+set record [open $pnr_dir/1_floorplan.json w]
+puts $record [format {{"cell_area_um2": %.2f, "macro_area_um2": %.2f, "flops": %d, "core_width_um": %.3f, "core_height_um": %.3f, "die_width_um": %.3f, "die_height_um": %.3f, "utilization": %.4f, "band_bottom_um": %.3f, "band_top_um": %.3f, "hub_x_um": %.3f, "hub_left_um": %.3f, "hub_right_um": %.3f, "lanes_left_um": %.3f, "lanes_right_um": %.3f}} \
+  $cell_area $macro_area $flop_count $core_width $core_height $die_width $die_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $band_bottom $band_top $hub_x \
+  $hub_left $hub_right $lanes_left $lanes_right]
+close $record
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, cells %.1f um2 (%d flops), macros %.1f um2" \
+  $core_width $core_height $die_width $die_height $cell_area $flop_count $macro_area]
+
+save_stage 1_floorplan

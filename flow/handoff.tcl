@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# One corner a session: with both loaded, the fast view would take the slow
+# corner's clock-to-output times.
+set corner      $::env(HANDOFF_CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+
+set ::clock_tree_built 1
+read_libraries [list $corner]
+read_db $pnr_dir/final.odb
+read_sdc $handoff_dir/work/${design}_views.sdc
+set_wire_values
+read_spef -corner $corner $pnr_dir/final_$corner.spef
+
+# TIMING VIEW
+write_timing_model -corner $corner -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+file copy -force $pnr_dir/final_$corner.spef $handoff_dir/${design}_$corner.spef
+
+# ABSTRACT AND CONSTRAINTS
+# The constraints are written as the block is timed, after the clock tree, so
+# the port budgets carry the reference pin of the mean clock arrival.
+if {$corner eq "SS"} {
+  write_abstract_lef $handoff_dir/$design.lef
+  read_constraints
+  write_sdc $handoff_dir/$design.sdc
+}

@@ -1,0 +1,45 @@
+# PROJECT CHECKS
+include tools/checks_tools.mk
+
+PYTHON         ?= python3 -B
+CHECKS_DIR     := build/checks
+CHECKS_SYNTH   ?= build/syn/gemv.v
+CHECKS_PLACED  ?= build/pnr/4_place
+CHECKS_SPEF    ?=
+CHECKS_THREADS ?= 4
+
+.PHONY: vt-mix idle-power scan-chains scan-shift xprop xprop-placed checks checks-selftest
+
+checks: vt-mix scan-shift xprop xprop-placed idle-power
+
+# VT MIX
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py $(CHECKS_SYNTH)
+	$(PYTHON) scripts/vt_mix.py $(CHECKS_PLACED).def
+
+# SCAN
+scan-chains:
+	@mkdir -p $(CHECKS_DIR)/scan
+	$(PYTHON) scripts/scan_chains.py $(CHECKS_PLACED).v --output $(CHECKS_DIR)/scan/chains.json
+
+scan-shift: scan-chains
+	$(PYTHON) scripts/scan_shift.py $(CHECKS_PLACED).v --chains-file $(CHECKS_DIR)/scan/chains.json \
+	    --out $(CHECKS_DIR)/scan --jobs $(CHECKS_THREADS)
+
+# FOUR-STATE RUN FROM AN UNKNOWN START
+xprop:
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --out $(CHECKS_DIR)/xprop/rtl
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --netlist $(CHECKS_SYNTH) --out $(CHECKS_DIR)/xprop/synth
+
+xprop-placed:
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --netlist $(CHECKS_PLACED).v --out $(CHECKS_DIR)/xprop/placed
+
+# IDLE POWER
+idle-power:
+	$(PYTHON) scripts/idle_power.py --netlist $(CHECKS_PLACED).v --def $(CHECKS_PLACED).def \
+	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --out $(CHECKS_DIR)/power --jobs $(CHECKS_THREADS)
+
+# FAULTY INPUTS
+checks-selftest:
+	$(PYTHON) scripts/checks_selftest.py --simulator "$(XPROP_SIM)" --synth $(CHECKS_SYNTH) \
+	    --placed $(CHECKS_PLACED) --power-dir $(CHECKS_DIR)/power --out $(CHECKS_DIR)/selftest

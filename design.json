@@ -38,7 +38,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 1,
+    "seconds": 3,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=sustained6 +seed=1",
@@ -49,7 +49,9 @@
       "+test=corners +seed=1",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=lanes +seed=1",
+      "+test=bursts +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

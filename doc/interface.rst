@@ -69,8 +69,8 @@ Both streams follow the usual valid/ready rules:
 * ``w_ready`` and ``r_valid`` come straight from flops, so neither depends on an input in the same cycle.
 * Once ``r_valid`` is 1, it stays 1 and ``r_data`` stays stable until the transfer or until E0 of a reset.
 
-Apart from reset, the specification does not fix the cycles in which ``w_ready`` or ``r_valid`` is 1. A
-bench must accept any pattern that keeps the rules above and the progress bound.
+Apart from reset and the progress bounds (see Progress), the specification does not fix the cycles in
+which ``w_ready`` or ``r_valid`` is 1. A bench must accept any pattern that keeps these rules.
 
 Input packets
 -------------
@@ -216,6 +216,9 @@ therefore takes effect after every result of an earlier ROW has been transferred
 before the next ROW header is parsed. The tag of a result is the tag of the last CFG accepted before its
 ROW header since the last reset, or 0 if there is none. The receiver must drain the results ahead of a CFG,
 since the input stream stops behind it until they have left.
+
+After a reset, a sender that has sent ROWs but no ACT yet must send an ACT before the next CFG. Otherwise
+the CFG waits for those ROWs, they wait for the ACT queued behind the CFG, and the stream stops for good.
 
 The lane mask changes only which lanes compute. Results, their values, tags and order, are the same for
 every mask. A lane that is masked off starts no row and never takes work from another lane. Because a CFG
@@ -380,3 +383,30 @@ while ``r_ready`` is 1 and every ACT that the outstanding ROWs use has been acce
 
 Both bounds are generous. The second is longer because an ACT or a CFG can wait for 64 rows to drain on
 one enabled lane.
+
+Progress bounds
+~~~~~~~~~~~~~~~
+
+The bench holds the engine to three tighter bounds as well. They follow from the read pipeline of the
+plan, in which a row takes at least 32 word reads and the eight banks give at most eight words a cycle,
+with about 20% to spare. Each holds outside reset while ``r_ready`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Bound
+   * - one ROW sent while no other ROW is outstanding, after the ACT that it uses
+     - its result is transferred at most 64 cycles after the edge that transfers its last beat
+   * - the stream is quiet after an edge that transfers a beat, N ROWs are outstanding at that edge and
+       every ACT that they use has been accepted
+     - the last of them is transferred at most :math:`80 + 40 \lceil N / L \rceil` cycles after that edge,
+       where L is the number of enabled lanes, or 8 if more are enabled
+   * - every ROW accepted since the last reset has had its result transferred
+     - ``w_ready`` is 1 from the third cycle after the last of those transfers (or from the rise of
+       ``w_ready`` at the end of a reset) until the next ROW header is accepted
+
+The third bound means that an engine with nothing in flight takes ACT, CFG and reserved beats at one a
+cycle, also when it wakes up from idle. A beat left in the input skid buffer when the core clock gate
+closes would break this bound, because the next beat would fill the buffer.

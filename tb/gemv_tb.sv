@@ -66,6 +66,12 @@ module gemv_tb;
   localparam bit [1:0] CFG = 2'b11;
   localparam bit [1:0] RESERVED = 2'b00;
 
+  // progress bounds of the specification
+  localparam int SINGLE_ROW_CYCLES = 64;
+  localparam int DRAIN_BASE_CYCLES = 80;
+  localparam int DRAIN_ROW_CYCLES = 40;
+  localparam int SETTLE_CYCLES = 2;
+
   // STREAM DRIVER STATE
   typedef struct {
     bit [1:0]   kind;
@@ -243,6 +249,7 @@ module gemv_tb;
   longint last_result_cycle = 0;
   longint last_w_transfer_cycle = 0;
   longint first_transfer_after_reset = -1;
+  int     settled = 0;               // cycles in a row with every result delivered
   longint resets = 0;
   longint header_cycles[$];
   realtime header_times[$];
@@ -363,7 +370,16 @@ module gemv_tb;
         if (r_valid === 1'b0 && r_data !== last_taken) begin
           fail($sformatf("r_data %016h while r_valid is low, last result taken %016h", r_data, last_taken));
         end
+
+        // with nothing in flight every beat type is taken at once, wake-up included
+        settled = (model.pending() == 0) ? settled + 1 : 0;
+        if (settled > SETTLE_CYCLES && w_ready !== 1'b1) begin
+          fail($sformatf("w_ready low %0d cycles after the last result was taken", settled - 1));
+        end
       end
+    end
+    if (cycle < release_edge) begin
+      settled = 0;
     end
 
     sampled_w_ready = (w_ready === 1'b1);
@@ -460,6 +476,41 @@ module gemv_tb;
     while (reset_request > 0 || rst_n === 1'b0 || cycle < release_edge) begin
       tick();
     end
+  endtask
+
+  // The stream is quiet from the last beat taken, so the outstanding rows must leave within the drain bound.
+  function automatic int drain_limit();
+    int lanes;
+    int rows;
+    lanes = 0;
+    for (int l = 0; l < LANES; l++) begin
+      lanes += int'(model.lane_mask[l]);
+    end
+    if (lanes == 0) begin
+      lanes = LANES;
+    end
+    if (lanes > BANKS) begin
+      lanes = BANKS;
+    end
+    rows = model.pending();
+    return DRAIN_BASE_CYCLES + DRAIN_ROW_CYCLES * ((rows + lanes - 1) / lanes);
+  endfunction
+
+  task automatic wait_results_within(int limit, string what);
+    longint start;
+    start = last_w_transfer_cycle;
+    while (model.pending() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d results still outstanding %0d cycles after the last beat, bound %0d", what,
+                       model.pending(), cycle - start, limit));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic drain_within_bound(string what);
+    wait_stream_sent(SLOTS * 40 * ROW_BEATS);
+    wait_results_within(drain_limit(), what);
   endtask
 
   // Start a reset of the given width at the next edge. Beats queued so far belong to the old stream.
@@ -709,6 +760,25 @@ module gemv_tb;
       wait_drained(2000);
     end
 
+    // A CFG and another one-beat packet wait in the input stage behind the last rows, then the stream
+    // stays quiet. A burst after the drain must be taken at one beat a cycle.
+    for (int n = 0; n < 6; n++) begin
+      source.send_token(LANES + n, VECTOR_RANDOM);
+      source.send_cfg(source.random_mask(), 16'($urandom));
+      if (n % 2 == 0) begin
+        source.send_reserved();
+      end else begin
+        source.send_cfg(source.random_mask(), 16'($urandom));
+      end
+      wait_drained(3000);
+      run_cycles($urandom_range(10, 120));
+      source.send_reserved();
+      source.send_act(source.random_vector(VECTOR_RANDOM));
+      source.send_cfg(16'h0000, 16'($urandom));
+      source.send_rows_only(1);
+      wait_drained(2000);
+    end
+
     // a beat at every offset from the last result taken
     for (int offset = 0; offset <= 40; offset++) begin
       source.send_rows_only(1);
@@ -721,6 +791,84 @@ module gemv_tb;
       source.send_packet(kinds[offset % 4]);
       source.send_rows_only(1);
       wait_drained(2000);
+    end
+  endtask
+
+  // LANES
+  // Each lane alone, then all lanes started together by the first ACT, with row writes falling on their reads.
+  task automatic run_lanes();
+    max_cycles = 400000;
+    wait_reset_done();
+    ready_mode = READY_HIGH;
+
+    // each lane alone: two turns of the slots from a reset, then single rows on an idle engine
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_reset(1, 1'b0);
+      tick();
+      wait_reset_done();
+      source.send_cfg(16'h0001 << lane, 16'(lane));
+      source.send_token(2 * SLOTS, VECTOR_RANDOM);
+      drain_within_bound($sformatf("%0d rows on lane %0d", 2 * SLOTS, lane));
+      for (int n = 0; n < 2; n++) begin
+        run_cycles($urandom_range(20, 60));
+        source.send_rows_only(1);
+        wait_stream_sent(100);
+        wait_results_within(SINGLE_ROW_CYCLES, $sformatf("single row on lane %0d", lane));
+      end
+    end
+
+    // every slot held by rows waiting for the first ACT
+    request_reset(1, 1'b0);
+    tick();
+    wait_reset_done();
+    source.send_rows_only(SLOTS);
+    source.send_act(source.random_vector(VECTOR_RANDOM));
+    drain_within_bound("rows waiting for the first ACT");
+
+    // Rows queued ahead of the first ACT start every lane within a few cycles, so lanes meet at the banks.
+    // The rows sent after it write the banks while those lanes read their last words.
+    for (int rows = LANES + 1; rows <= 2 * LANES; rows++) begin
+      for (int delay = 0; delay <= 60; delay += 4) begin
+        request_reset(1, 1'b0);
+        tick();
+        wait_reset_done();
+        source.send_rows_only(rows);
+        source.send_act(source.random_vector(VECTOR_RANDOM));
+        wait_stream_sent(SLOTS * ROW_BEATS * 2);
+        run_cycles(delay);
+        source.send_rows_only(LANES - 1);
+        drain_within_bound($sformatf("%0d rows ahead of the first ACT, %0d more after %0d cycles", rows,
+                                     LANES - 1, delay));
+      end
+    end
+  endtask
+
+  // SHORT BURSTS
+  // Each burst ends the stream, so a lane whose last word stalls must still finish it with no later row.
+  task automatic run_bursts();
+    max_cycles = 400000;
+    wait_reset_done();
+    ready_mode = READY_HIGH;
+    for (int n = 0; n < 400; n++) begin
+      source.gap_percent = 0;
+      if ($urandom_range(1)) begin
+        request_reset(1, 1'b0);
+        tick();
+        wait_reset_done();
+        source.send_rows_only($urandom_range(LANES + 1, 3 * LANES));
+        source.send_act(source.random_vector(VECTOR_RANDOM));
+        wait_stream_sent(SLOTS * ROW_BEATS * 2);
+        run_cycles($urandom_range(80));
+        source.gap_percent = $urandom_range(40);
+        source.gap_max = $urandom_range(1, 3);
+        source.send_rows_only($urandom_range(1, LANES));
+      end else begin
+        source.send_cfg(source.random_mask(), 16'(n));
+        source.gap_percent = $urandom_range(40);
+        source.gap_max = $urandom_range(1, 3);
+        source.send_token($urandom_range(1, 2 * LANES), VECTOR_RANDOM);
+      end
+      drain_within_bound($sformatf("burst %0d", n));
     end
   endtask
 
@@ -897,6 +1045,8 @@ module gemv_tb;
       "wakeup": run_wakeup();
       "corners": run_corners();
       "mixed": run_mixed();
+      "lanes": run_lanes();
+      "bursts": run_bursts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -188,11 +188,14 @@ three levels:
 
 * Root. The core clock gate stands right after the root buffer of ``clk`` and stops everything but
   ``gemv_reset``, ``gemv_power`` and the input stage. Its enable is registered next to the gate. It is low
-  while the engine is idle (as the specification defines it) and forced high during reset.
+  while the engine is idle (as the specification defines it) and forced high during reset. A low ``rst_n``
+  also opens it directly, so ``r_valid`` clears at E0 even from a power-up state in which the enable flop
+  holds the gate closed (found by the gate-level simulation from a random start).
 * Input stage. A root-level gate of its own clocks the input skid buffer and ``w_ready``. It is enabled by
   ``w_valid``, a held beat, a low ``rst_n`` or the force-open term.
 * Units. Gates below the core gate clock each lane, each bank, the slice registers, the queues and the ROB.
-  Synthesis infers register-level gates below them. The output skid buffer and ``r_valid`` take no unit
+  Synthesis infers register-level gates below them. Synthesis ties their test enable low, and the scan
+  swap moves it to ``scan_en``, so every register behind a gate shifts. The output skid buffer and ``r_valid`` take no unit
   gate.
 
 A beat leaves the input skid buffer only on an edge that the parser receives, when the parser is ready and
@@ -273,22 +276,30 @@ um2. A 1.3:1 landscape rectangle of that area is about 154 x 118 um.
 
 .. note::
 
-   The first synthesis sets these two figures, and they replace the estimate above.
+   The first synthesis replaced the estimate. At 8 lanes the design placed 38,300 standard cells (taps
+   aside), so ``LANES`` is 10, the value of the accepted range nearest 48,000. With 10 lanes synthesis
+   gives 6,932 um2 of cells with the scan flops counted, and the core at 46% is (6,932 + 3,043) / 0.46 =
+   21,690 um2. The outline below is frozen with the RTL.
 
    .. list-table::
       :widths: 40 60
 
-      * - Placed cell count
-        - set at the first synthesis
-      * - Outline (um)
-        - set at the first synthesis
+      * - Lanes
+        - 10
+      * - Core (um)
+        - 167.778 x 129.060 (1.300:1), 21,654 um2, 46.1% at the floorplan
+      * - Die (um)
+        - 172.098 x 133.380, 22,954 um2
+      * - Placed cells, routed
+        - about 52,000 standard cells (taps and fill aside) and 9 macros; the figure of each run is in
+          the run table
 
 ::
 
     north +--------------------------------------------------------------+
           | [B0]ch[B1] [B2]ch[B3] |                  |                   |
       w_* | ingress   dispatch    |  hub: slices,    |  lanes       [ROB]| r_*
-     west |                       |  act select,     |  L0..L7       out | east
+     west |                       |  act select,     |  L0..L9       out | east
           |                       |  xbar, arbiters  |                   |
           | [B4]ch[B5] [B6]ch[B7] |                  |                   |
     south +---------------------- clk rst_n scan ------------------------+

@@ -168,17 +168,19 @@ A ROW uses the last ACT accepted before its header since the last reset. A ROW a
 before any ACT uses the first ACT accepted after it. For example, after a reset the stream R1 R2 A1 R3 A2 A3
 R4 gives R1, R2 and R3 with A1, and R4 with A3.
 
-The engine holds two activation slice registers, one for each value of a one-bit epoch, and every ROW
-carries the epoch current when its header is accepted. Reset sets the epoch to 0 with neither register
-loaded. An ACT is placed as follows:
+The engine holds three activation slice registers, one for each value of an epoch that counts 0, 1, 2
+and then 0 again, and every ROW carries the epoch current when its header is accepted. Reset sets the epoch
+to 0 with no register loaded. An ACT is placed as follows:
 
 * The first ACT after a reset loads the epoch 0 register and leaves the epoch at 0.
-* Every later ACT toggles the epoch at its first beat and loads the other register. That first beat waits
-  until no ROW of the new epoch is queued or still has an activation read to make, so a register is never
-  overwritten while a row still reads it.
+* Every later ACT advances the epoch at its first beat and loads the register of the new epoch. That first
+  beat waits until no ROW of the new epoch is queued or still has an activation read to make, so a register
+  is never overwritten while a row still reads it.
 
 The choice depends only on whether an ACT has been accepted since the reset, not on when the previous
-ACT's last beat was written. An ACT that follows the first one in the next cycle still toggles. A ROW
+ACT's last beat was written. An ACT that follows the first one in the next cycle still advances the
+epoch. With three registers, the ACT of token n+2 can load while the rows of tokens n and n+1 are still in
+the lanes, so short tokens do not wait for the lanes to drain. A ROW
 starts only when its epoch's register is loaded. So ROWs that arrive before the first ACT after a
 reset wait for that ACT. The sender must send an ACT before the 65th ROW after a reset, because ROWs that
 cannot start hold all 64 slots and the next ROW header would wait for good.
@@ -273,7 +275,7 @@ address or resource has a fixed outcome or a proof that they never meet:
      - the CFG waits (see Configuration)
    * - slice registers
      - an ACT and rows of the register it would load
-     - the ACT toggles the epoch and waits (see Activation used by a row)
+     - the ACT advances the epoch and waits (see Activation used by a row)
    * - both ports
      - reset and a transfer at edge E0
      - the input beat is discarded, the result counts as delivered (see Reset)
@@ -317,7 +319,7 @@ edges that do (E1 = E0 for a one-cycle pulse).
 Reset clears:
 
 * the tag (0) and the lane mask (all lanes),
-* the epoch and both slice registers' loaded flags,
+* the epoch and the three slice registers' loaded flags,
 * the packet parser, the input and output skid buffers and any CFG or ACT waiting,
 * the slot counters, the row index table, the lane queues and the rows in the lanes,
 * the ROB valid bits, release pointer and credit count, and ``r_data``.
@@ -355,8 +357,11 @@ Throughput
 ----------
 
 In the sustained workload the engine accepts at least one ROW per 12.0 cycles, with any number of enabled
-lanes from 6 to ``LANES``. Two bench runs measure it, ``workload`` with all ``LANES`` lanes enabled and
-``sustained6`` with 6 lanes enabled by a CFG mask. In each run:
+lanes from 6 to ``LANES``, and also in a stream of tokens of exactly 3 ROWs. Three bench runs measure it.
+``workload`` (all ``LANES`` lanes) and ``sustained6`` (6 lanes enabled by a CFG mask) carry the token mix
+below. ``tokens3`` (all ``LANES`` lanes) carries tokens of exactly 3 ROWs, with ``r_ready`` 1 in every
+cycle, beats back to back, at least 1,000 ROWs, and random indices and data. In ``workload`` and
+``sustained6``:
 
 * the sender offers beats back to back,
 * ``r_ready`` is 1 in 95% of the cycles, at random,
@@ -366,7 +371,7 @@ lanes from 6 to ``LANES``. Two bench runs measure it, ``workload`` with all ``LA
   1 to 2 x ``LANES`` + 4 ROWs.
 
 Let t\ :sub:`k` be the edge at which the k-th ROW header of the run is transferred and N the number of ROW
-headers. The run prints the following line, and no other run prints it::
+headers. Each of these three runs prints the following line, and no other run prints it::
 
    FIGURE cycles_per_row <(tN - t65) / (N - 65), two decimals>
 
@@ -376,7 +381,8 @@ Progress
 --------
 
 The engine must not stall for good while the sender and the receiver keep the rules above. Outside reset,
-while ``r_ready`` is 1 and every ACT that the outstanding ROWs use has been accepted:
+while ``r_ready`` is 1, every ACT that the outstanding ROWs use has been accepted and every beat of
+those ROWs has been accepted:
 
 * while a ROW is outstanding, a result is transferred within 2,000 cycles,
 * ``w_ready`` is not 0 for more than 10,000 cycles in a row.
@@ -389,7 +395,8 @@ Progress bounds
 
 The bench holds the engine to three tighter bounds as well. They follow from the read pipeline of the
 plan, in which a row takes at least 32 word reads and the eight banks give at most eight words a cycle,
-with about 20% to spare. Each holds outside reset while ``r_ready`` is 1.
+with about 20% to spare. Each holds outside reset, the first two while ``r_ready`` is 1 and the third at
+any ``r_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -397,10 +404,11 @@ with about 20% to spare. Each holds outside reset while ``r_ready`` is 1.
 
    * - Case
      - Bound
-   * - one ROW sent while no other ROW is outstanding, after the ACT that it uses
+   * - one ROW sent while no other ROW is outstanding, after the ACT that it uses, and no further ROW
+       header accepted until its result is transferred
      - its result is transferred at most 64 cycles after the edge that transfers its last beat
-   * - the stream is quiet after an edge that transfers a beat, N ROWs are outstanding at that edge and
-       every ACT that they use has been accepted
+   * - the stream is quiet after an edge that transfers a beat, N ROWs are outstanding at that edge,
+       every beat of them has been accepted and every ACT that they use has been accepted
      - the last of them is transferred at most :math:`80 + 40 \lceil N / L \rceil` cycles after that edge,
        where L is the number of enabled lanes, or 8 if more are enabled
    * - every ROW accepted since the last reset has had its result transferred

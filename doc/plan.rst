@@ -31,7 +31,7 @@ Units
    * - ``gemv_bank`` (x8)
      - bank pipeline registers, address and write-data select, read register, SRAM wrapper
    * - ``gemv_slice``
-     - two 1,024-bit activation slice registers (one per epoch) and a 32-bit word select per lane
+     - three 1,024-bit activation slice registers (one per epoch) and a 32-bit word select per lane
    * - ``gemv_xbar``
      - read-data return from eight banks to ``LANES`` lanes, 32 bits
    * - ``gemv_lane`` (x ``LANES``)
@@ -49,9 +49,11 @@ Units
 ``LANES`` is set in ``gemv_pkg`` (planned 8, accepted 6 to 10) after the first synthesis, to land nearest
 48,000 placed cells. Every unit is written for any value in that range.
 
-The requirements name one shared 1,024-bit slice register. We keep it shared by all lanes but build two, one
-per epoch, because with one register every token boundary stalls all lanes for a row time (design review,
-finding 2).
+The requirements name one shared 1,024-bit slice register. We keep it shared by all lanes but build three,
+one per epoch. With one register every token boundary stalls all lanes for a row time (design review,
+finding 2). With two, a stream of 3-row tokens stalls at every boundary while the rows of the token before
+last finish, and runs at about 13.5 cycles a row (design review, case 22). With three, the stream alone sets
+the pace of such a stream, 11.7 cycles a row.
 
 Slots and banks
 ---------------
@@ -98,8 +100,10 @@ register, so its whole logic must fit in one period and no register can be added
 lane's request rate. Retiming can still move logic out of the loop. Both candidates for the next request
 are computed ahead from registered state, the bank field is held one-hot, and the grant drives only the
 final two-way select. What stays in the loop is the request wire to the hub, the arbiter's priority logic,
-the grant wire back and one multiplexer (about 12 gate levels and two 50 um wires). The arbiters keep
-one-hot priority state and sit in the hub, between the banks and the lanes.
+the grant wire back and one multiplexer (about 12 gate levels and two wires of 50 to 80 um). Each arbiter
+keeps a thermometer mask of the lanes after the last one granted, and runs the lowest-request search over the
+masked and the unmasked requests in parallel, so the mask only picks one of the two results. The arbiters sit
+in the hub, between the banks and the lanes.
 
 Read pipeline and lanes
 -----------------------
@@ -112,9 +116,10 @@ The read path is:
 * cycle 3, the crossbar selects it into the lane's weight operand register.
 
 That is three cycles from grant to operand register against the architecture's five, which leaves one more
-register stage for wire if placement needs it. The activation word is selected in the hub from the lane's
-delayed word index and from the register of the row's epoch, and reaches the activation operand register in
-the same cycle.
+register stage for wire if placement needs it. The activation word is selected in the hub one cycle ahead,
+from the lane's delayed word index and the register of the row's epoch, and registered there. The next
+cycle then holds only the wire to the lane's activation operand register, which the word reaches together
+with its weight word.
 
 A lane has operand registers, four signed 8x8 products (registered), a four-input adder tree (registered)
 and the accumulator. The accumulator is a first-order recursion, and section 1.3 (Pipelining) of the same
@@ -141,15 +146,22 @@ transit is neither stopped by the gate nor given a new tag.
 Activation epochs
 -----------------
 
-Two slice registers hold one ACT each, one for each value of a one-bit epoch. A ROW carries the epoch current
-at its header, and its lane reads that epoch's register. The first ACT after a reset loads the epoch 0
-register without toggling. Every later ACT toggles the epoch and loads the other register, after waiting at
-its first beat until no row of that epoch is queued or still to make an activation read. The choice is
-taken from a flag set at the first ACT's first beat, because the register's loaded flag is written a
-cycle or two after the last beat and a second ACT can start in the very next cycle. A counter per epoch tracks those
-rows. So a token's rows start as soon as its ACT has landed, and the stream stalls only when two earlier
-tokens are both still in flight. After reset neither register is loaded, so rows that arrive before the
-first ACT wait for it and then use it (finding 3).
+Three slice registers hold one ACT each, one for each value of an epoch that counts 0, 1, 2 and wraps. A
+ROW carries the epoch current at its header, and its lane reads that epoch's register. The first ACT after a
+reset loads the epoch 0 register and leaves the epoch at 0. Every later ACT advances the epoch and loads the
+register of the new epoch, after waiting at its first beat until no row of that epoch is queued or still to
+make an activation read. The choice is taken from the current register's loaded flag, which the previous
+ACT's last beat sets in the same edge, so an ACT that follows in the very next cycle still advances. The new
+epoch's loaded flag is cleared at that first beat, once the wait is over, and set again at the last beat. A
+counter per epoch tracks those rows. It counts 0 to 64 (7 bits), because one token can hold every slot.
+
+The epoch of a row travels down the lane's read pipeline with its word index, so the last word of a row and
+the first word of the next row, granted in consecutive cycles, each select the register of their own token.
+Reset clears the epoch to 0, the three loaded flags and the three counters.
+
+So a token's rows start as soon as its ACT has landed, and the stream stalls only when the token three back
+is still in flight. After reset no register is loaded, so rows that arrive before the first ACT wait for it
+and then use it (finding 3).
 
 Configuration
 -------------
@@ -168,7 +180,10 @@ from that flop's assertion until at least two edges after the unit reset registe
 one-cycle ``rst_n`` reaches every register of an idle engine whose gates were closed (finding 5).
 
 The ``w_ready`` and ``r_valid`` flops are cleared by the sampled ``rst_n`` itself, through one gate level,
-so both fall at E0 (finding 15). The root-level gate of the input stage is enabled while ``rst_n`` is low,
+so both fall at E0 (finding 15). Their clear terms are ``~rst_n | ~rst_seen_n | input_rst`` and
+``~rst_n | ~rst_seen_n | rob_rst``, where ``rst_seen_n`` is the first retiming flop and ``input_rst`` and
+``rob_rst`` are the unit reset registers. So the clear holds without a gap from E0 until the unit reset is
+released, also for a pulse of one to four edges in mid-traffic. The root-level gate of the input stage is enabled while ``rst_n`` is low,
 so ``w_ready`` is cleared at E0 even when the input side is idle and its gate closed.
 
 Of the 12 edges (``RESET_RELEASE_CYCLES``) from E1 to the rise of ``w_ready``, two are the retiming flops,
@@ -190,7 +205,9 @@ three levels:
   ``gemv_reset``, ``gemv_power`` and the input stage. Its enable is registered next to the gate. It is low
   while the engine is idle (as the specification defines it) and forced high during reset. A low ``rst_n``
   also opens it directly, so ``r_valid`` clears at E0 even from a power-up state in which the enable flop
-  holds the gate closed (found by the gate-level simulation from a random start).
+  holds the gate closed (found by the gate-level simulation from a random start). That direct term is a
+  path from the ``rst_n`` port to the ICG's enable in the same cycle, and is among the least slack paths
+  of the layout (about 35 ps at SS), so its margin is watched in every run.
 * Input stage. A root-level gate of its own clocks the input skid buffer and ``w_ready``. It is enabled by
   ``w_valid``, a held beat, a low ``rst_n`` or the force-open term.
 * Units. Gates below the core gate clock each lane, each bank, the slice registers, the queues and the ROB.
@@ -276,30 +293,51 @@ um2. A 1.3:1 landscape rectangle of that area is about 154 x 118 um.
 
 .. note::
 
-   The first synthesis replaced the estimate. At 8 lanes the design placed 38,300 standard cells (taps
-   aside), so ``LANES`` is 10, the value of the accepted range nearest 48,000. With 10 lanes synthesis
-   gives 6,932 um2 of cells with the scan flops counted, and the core at 46% is (6,932 + 3,043) / 0.46 =
-   21,690 um2. The outline below is frozen with the RTL.
+   Synthesis replaced the estimate, and ``LANES`` was set from routed cell counts, taps and fill aside,
+   each taken from a full layout of the same flow (run records 006 and 007).
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 20 40
+
+      * - Slice registers, lanes
+        - Routed cells
+        - Core at 46% (um)
+      * - two, 10
+        - 50,792
+        - 167.778 x 129.060
+      * - three, 8
+        - 49,481
+        - 168.156 x 129.330
+      * - three, 9
+        - 55,297
+        - 173.070 x 133.110
+
+   The third slice register and the wider word select of each lane cost about 7,200 placed cells at 10
+   lanes, and a lane costs about 5,800 routed cells. With three registers ``LANES`` is 8, the planned
+   value and the one nearest 48,000. Synthesis then gives 6,956 um2 of cells with the scan flops counted,
+   and the core at 46% is (6,956 + 3,043) / 0.46 = 21,737 um2. The outline below is frozen with the RTL.
 
    .. list-table::
       :widths: 40 60
 
       * - Lanes
-        - 10
+        - 8
       * - Core (um)
-        - 167.778 x 129.060 (1.300:1), 21,654 um2, 46.1% at the floorplan
+        - 168.156 x 129.330 (1.300:1), 21,748 um2, 46.0% at the floorplan
       * - Die (um)
-        - 172.098 x 133.380, 22,954 um2
+        - 172.476 x 133.650, 23,051 um2
+      * - Hub
+        - 42.5 um wide at full height, between the bank column and the lanes
       * - Placed cells, routed
-        - about 52,000 standard cells (taps and fill aside) and 9 macros; the figure of each run is in
-          the run table
+        - 49,481 standard cells (taps and fill aside) and 9 macros in run 007
 
 ::
 
     north +--------------------------------------------------------------+
           | [B0]ch[B1] [B2]ch[B3] |                  |                   |
       w_* | ingress   dispatch    |  hub: slices,    |  lanes       [ROB]| r_*
-     west |                       |  act select,     |  L0..L9       out | east
+     west |                       |  act select,     |  L0..L7       out | east
           |                       |  xbar, arbiters  |                   |
           | [B4]ch[B5] [B6]ch[B7] |                  |                   |
     south +---------------------- clk rst_n scan ------------------------+
@@ -326,17 +364,20 @@ Budgets
 Throughput
 ~~~~~~~~~~
 
-A ROW is 9 beats, so the input allows one row per 9 cycles, and a token of L rows adds its 8-beat ACT, for
-9 + 8/L cycles a row from the stream alone (11.7 at L = 3). The sustained runs' token mix averages 8.25 rows
-a token at 8 lanes, so there the stream alone sets about 10.0 cycles a row.
+A ROW is 9 beats, so the input allows one row per 9 cycles, and a token of n rows adds its 8-beat ACT, for
+9 + 8/n cycles a row from the stream alone (11.7 at n = 3). Tokens of one or two rows cannot reach 12 cycles
+a row on any design with this stream, so the goal applies to a sustained mix and to streams of tokens of 3
+rows or more. The sustained runs' token mix averages 0.75 ``LANES`` + 2.25 rows a token, so the stream alone
+sets 9.97 cycles a row at 8 lanes and 9.82 at 10.
 
 The banks see 32 writes and 32 reads a row, 64 accesses on 8 ports, against 72 port cycles in the 9 cycles
 of a ROW. While weight beats arrive, writes take half the banks in alternate cycles, so a reading lane gets
 about 4 words in 7 cycles and a row takes about 56 cycles. ``LANES`` lanes then give one row per
 56 / ``LANES`` cycles, 7.0 at 8 lanes and 9.3 at 6. At 8 lanes the lanes have room to spare. At 6 they run
 close to the stream's pace, and catch up during each ACT, whose beats write no bank. Both stay under the
-12.0 goal. With two slice registers a token's rows start when its ACT lands, so the ACT's 8 beats are the
-only cost at a token boundary.
+12.0 goal. With three slice registers a token's rows start when its ACT lands, and an ACT waits only for the
+rows of the token three back. In a stream of 3-row tokens the last of those rows was accepted two tokens, or 70 cycles, before the ACT,
+more than the 56 cycles a row takes in a lane, so the ACT's 8 beats are the only cost at a token boundary.
 
 The specification's count starts at the 65th accepted ROW header because the first 64 headers fill the
 slots at the input pace and would hide a slower steady state (finding 9).
@@ -347,7 +388,7 @@ Timing
 Of the 893 ps period, uncertainty takes 27 ps and flop setup about 20 ps, leaving 846 ps. The 5% OCV applies
 to data and to the clock branches that launch and capture do not share. With about 300 ps of unshared clock
 tree on each side, that costs about 30 ps, and the remaining 816 ps at a 5% data derate leaves about 775 ps of
-nominal logic and wire a cycle (finding 17). The arbitration loop, the hub's activation select (a 64-to-1
+nominal logic and wire a cycle (finding 17). The arbitration loop, the hub's activation select (a 96-to-1
 choice of 32-bit words for each lane) and the multipliers are budgeted against it, and placed timing must be
 within 5% of the period before RTL freeze.
 

@@ -55,10 +55,10 @@ module gemv
   logic                                slot_free;
   logic                                slots_empty;
   logic                                act_allowed;
-  logic                                epoch;
+  logic [EPOCH_BITS-1:0]               epoch;
   logic [LANES-1:0]                    take;
   logic [SLOT_BITS-1:0]                take_slot;
-  logic                                take_epoch;
+  logic [EPOCH_BITS-1:0]               take_epoch;
   logic [ROW_BITS-1:0]                 take_row;
 
   // BANKS AND ARBITERS
@@ -72,10 +72,10 @@ module gemv
   logic [LANES-1:0]                    lane_ask;
   logic [LANES-1:0]                    lane_idle;
   logic [LANES-1:0]                    read_done;
-  logic [LANES-1:0]                    read_done_epoch;
+  logic [LANES-1:0][EPOCH_BITS-1:0]    read_done_epoch;
   logic [LANES-1:0][BANKS-1:0]         read_bank;
   logic [LANES-1:0]                    read_act;
-  logic [LANES-1:0]                    read_epoch;
+  logic [LANES-1:0][EPOCH_BITS-1:0]    read_epoch;
   logic [LANES-1:0][WORD_BITS-1:0]     read_word;
   logic [LANES-1:0][31:0]              weight_word;
   logic [LANES-1:0][31:0]              act_word;

@@ -19,7 +19,7 @@ module gemv_dispatch
   output logic                              slot_free,
   output logic                              slots_empty,
   output logic                              act_allowed,
-  output logic                              epoch,
+  output logic [EPOCH_BITS-1:0]             epoch,
 
   // REORDER BUFFER
   input  logic                              release_slot,
@@ -29,17 +29,18 @@ module gemv_dispatch
   input  logic [LANES-1:0]                  lane_ask,
   input  logic [LANES-1:0]                  lane_idle,
   input  logic [LANES-1:0]                  read_done,
-  input  logic [LANES-1:0]                  read_done_epoch,
+  input  logic [LANES-1:0][EPOCH_BITS-1:0]  read_done_epoch,
   output logic [LANES-1:0]                  take,
   output logic [SLOT_BITS-1:0]              take_slot,
-  output logic                              take_epoch,
+  output logic [EPOCH_BITS-1:0]             take_epoch,
   output logic [ROW_BITS-1:0]               take_row
 );
 
   // EPOCHS
-  logic [1:0]                  loaded;
-  logic [1:0][COUNT_BITS-1:0]  epoch_rows;       // rows not yet past their last activation read
-  logic [1:0][LANE_BITS:0]     epoch_done;
+  logic [EPOCH_BITS-1:0]       next_epoch;
+  logic [EPOCHS-1:0]           loaded;
+  logic [EPOCHS-1:0][COUNT_BITS-1:0] epoch_rows;  // rows not yet past their last activation read
+  logic [EPOCHS-1:0][LANE_BITS:0] epoch_done;
 
   // SLOTS
   logic [COUNT_BITS-1:0]       used;
@@ -49,7 +50,7 @@ module gemv_dispatch
   logic                        queue_enable;
   logic [SLOTS-1:0]            pending;
   logic [SLOTS-1:0][LANE_BITS-1:0] owner;
-  logic [SLOTS-1:0]            slot_epoch;
+  logic [SLOTS-1:0][EPOCH_BITS-1:0] slot_epoch;
   logic [SLOTS-1:0][ROW_BITS-1:0] slot_row;
 
   // DEAL
@@ -109,9 +110,10 @@ module gemv_dispatch
   endfunction
 
   // EPOCH CONTROL
-  // An ACT loads the current register while it is empty, and otherwise moves to the other register
-  // once no row of that epoch is left to read it.
-  assign act_allowed = ~loaded[epoch] | (epoch_rows[~epoch] == '0);
+  // An ACT loads the current register while it is empty, and otherwise moves on to the next register,
+  // in the order 0, 1, 2, once no row of that epoch is left to read it.
+  assign next_epoch = (epoch == EPOCH_BITS'(EPOCHS - 1)) ? '0 : epoch + 1'b1;
+  assign act_allowed = ~loaded[epoch] | (epoch_rows[next_epoch] == '0);
 
   always_comb begin
     epoch_done = '0;
@@ -124,20 +126,20 @@ module gemv_dispatch
 
   always_ff @(posedge clk_core) begin
     if (dispatch_rst) begin
-      epoch <= 1'b0;
+      epoch <= '0;
       loaded <= '0;
       epoch_rows <= '0;
     end else begin
       if (act_start & loaded[epoch]) begin
-        epoch <= ~epoch;
-        loaded[~epoch] <= 1'b0;
+        epoch <= next_epoch;
+        loaded[next_epoch] <= 1'b0;
       end
       // An ACT right behind this one must already see the register as loaded.
       if (act_last) begin
         loaded[epoch] <= 1'b1;
       end
-      for (int e = 0; e < 2; e++) begin
-        epoch_rows[e] <= epoch_rows[e] + COUNT_BITS'(header_valid & (epoch == e[0]))
+      for (int e = 0; e < EPOCHS; e++) begin
+        epoch_rows[e] <= epoch_rows[e] + COUNT_BITS'(header_valid & (epoch == EPOCH_BITS'(e)))
                          - COUNT_BITS'(epoch_done[e]);
       end
     end
@@ -284,7 +286,7 @@ module gemv_dispatch
   always_comb begin
     take = found_lane & {LANES{found_valid & found_any}};
     take_slot = '0;
-    take_epoch = 1'b0;
+    take_epoch = '0;
     take_row = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (found_pick[s]) begin

@@ -18,17 +18,17 @@ module gemv_lane
   // DISPATCH
   input  logic                             take,
   input  logic [SLOT_BITS-1:0]             take_slot,
-  input  logic                             take_epoch,
+  input  logic [EPOCH_BITS-1:0]            take_epoch,
   input  logic [ROW_BITS-1:0]              take_row,
   output logic                             ask,
   output logic                             idle,
   output logic                             read_done,
-  output logic                             read_done_epoch,
+  output logic [EPOCH_BITS-1:0]            read_done_epoch,
 
   // HUB
   output logic [BANKS-1:0]                 read_bank,
   output logic                             read_act,
-  output logic                             read_epoch,
+  output logic [EPOCH_BITS-1:0]            read_epoch,
   output logic [WORD_BITS-1:0]             read_word,
   input  logic [31:0]                      weight_word,
   input  logic [31:0]                      act_word,
@@ -48,7 +48,7 @@ module gemv_lane
   logic                  request_valid;
   logic [WORD_BITS-1:0]  request_word;
   logic [SLOT_BITS-1:0]  request_slot;
-  logic                  request_epoch;
+  logic [EPOCH_BITS-1:0] request_epoch;
   logic [ROW_BITS-1:0]   request_row;
   logic                  granted;
   logic                  advance;
@@ -58,13 +58,13 @@ module gemv_lane
   logic [BANKS-1:0]      candidate_bank;
   logic [WORD_BITS-1:0]  candidate_word;
   logic [SLOT_BITS-1:0]  candidate_slot;
-  logic                  candidate_epoch;
+  logic [EPOCH_BITS-1:0] candidate_epoch;
   logic [ROW_BITS-1:0]   candidate_row;
 
   // NEXT ROW
   logic                  next_valid;
   logic [SLOT_BITS-1:0]  next_slot;
-  logic                  next_epoch;
+  logic [EPOCH_BITS-1:0] next_epoch;
   logic [ROW_BITS-1:0]   next_row;
 
   // FINISHING ROW
@@ -75,7 +75,7 @@ module gemv_lane
   logic [2:0]                   stage_valid;
   logic [2:0][BANKS-1:0]        stage_bank;
   logic [2:0][WORD_BITS-1:0]    stage_word;
-  logic [2:0]                   stage_epoch;
+  logic [2:0][EPOCH_BITS-1:0]   stage_epoch;
 
   // DOT PRODUCT
   logic                  operand_valid;

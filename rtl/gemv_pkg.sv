@@ -2,7 +2,7 @@
 package gemv_pkg;
 
   // SIZING
-  localparam int LANES = 10;
+  localparam int LANES = 8;
   localparam int RESET_RELEASE_CYCLES = 12;
 
   // STORAGE
@@ -19,6 +19,8 @@ package gemv_pkg;
   localparam int ENTRY_BITS = ROW_BITS + SUM_BITS;
   localparam int BEAT_BITS = 128;
   localparam int TAG_BITS = 16;
+  localparam int EPOCHS = 3;              // activation slice registers
+  localparam int EPOCH_BITS = 2;
 
   // PACKET TYPES
   localparam logic [1:0] TYPE_NONE = 2'b00;

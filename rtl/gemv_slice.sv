@@ -1,4 +1,4 @@
-// The two activation slice registers, one per epoch, and one word select per lane.
+// The three activation slice registers, one per epoch, and one word select per lane.
 module gemv_slice
   import gemv_pkg::*;
 (
@@ -6,17 +6,17 @@ module gemv_slice
   input  logic                            scan_en,
   input  logic                            gate_force,
   input  logic                            act_valid,
-  input  logic                            act_epoch,
+  input  logic [EPOCH_BITS-1:0]           act_epoch,
   input  logic [2:0]                      act_beat,
   input  logic [BEAT_BITS-1:0]            beat_data,
   input  logic [LANES-1:0]                lane_read,
-  input  logic [LANES-1:0]                lane_epoch,
+  input  logic [LANES-1:0][EPOCH_BITS-1:0] lane_epoch,
   input  logic [LANES-1:0][WORD_BITS-1:0] lane_word,
   output logic [LANES-1:0][31:0]          lane_act
 );
 
   logic                        clk_slice;
-  logic [1:0][WORDS-1:0][31:0] slice;
+  logic [EPOCHS-1:0][WORDS-1:0][31:0] slice;
 
   // CLOCK GATE
   gemv_clock_gate u_gate_slice (
@@ -29,9 +29,9 @@ module gemv_slice
   // LOAD
   // ACT beat k holds words 4k to 4k+3.
   always_ff @(posedge clk_slice) begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < EPOCHS; e++) begin
       for (int k = 0; k < 8; k++) begin
-        if (act_valid & (act_epoch == e[0]) & (act_beat == 3'(k))) begin
+        if (act_valid & (act_epoch == EPOCH_BITS'(e)) & (act_beat == 3'(k))) begin
           slice[e][4*k +: 4] <= beat_data;
         end
       end

@@ -49,7 +49,7 @@
       "+test=corners +seed=1",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=3",
+      "+test=tokens3 +seed=1",
       "+test=lanes +seed=1",
       "+test=bursts +seed=1"
     ]

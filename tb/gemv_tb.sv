@@ -254,6 +254,14 @@ module gemv_tb;
   longint header_cycles[$];
   realtime header_times[$];
 
+  typedef struct {
+    longint first_beat;
+    longint last_beat;
+    longint previous_beat;       // edge of the beat ahead of the ACT
+    longint results;             // results taken by the first beat
+  } act_record_t;
+  act_record_t act_records[$];
+
   // FAILURE
   function automatic void fail(string message);
     $display("BENCH FAIL test %s seed %0d cycle %0d: %s", test_name, seed, cycle, message);
@@ -279,6 +287,7 @@ module gemv_tb;
     bit edge_reset;
     bit w_transfer;
     bit r_transfer;
+    longint activations;
     string message;
 
     cycle++;
@@ -302,7 +311,6 @@ module gemv_tb;
 
     if (w_transfer) begin
       offered = 1'b0;
-      last_w_transfer_cycle = cycle;
       if (edge_reset) begin
         beats_discarded++;
       end else begin
@@ -310,12 +318,21 @@ module gemv_tb;
           header_cycles.push_back(cycle);
           header_times.push_back($realtime);
         end
+        if (!model.packet_open() && w_type == ACT) begin
+          act_records.push_back('{first_beat: cycle, last_beat: -1, previous_beat: last_w_transfer_cycle,
+                                  results: results_taken});
+        end
+        activations = model.activations;
         model.beat(w_type, w_data);
+        if (model.activations != activations) begin
+          act_records[act_records.size() - 1].last_beat = cycle;
+        end
         beats_taken++;
         if (first_transfer_after_reset < 0) begin
           first_transfer_after_reset = cycle;
         end
       end
+      last_w_transfer_cycle = cycle;
     end
 
     if (edge_reset) begin
@@ -496,11 +513,12 @@ module gemv_tb;
     return DRAIN_BASE_CYCLES + DRAIN_ROW_CYCLES * ((rows + lanes - 1) / lanes);
   endfunction
 
+  // The bound counts edges from the last beat, so a result still owed after edge start + limit is late.
   task automatic wait_results_within(int limit, string what);
     longint start;
     start = last_w_transfer_cycle;
     while (model.pending() > 0) begin
-      if (cycle - start > limit) begin
+      if (cycle - start >= limit) begin
         fail($sformatf("%s: %0d results still outstanding %0d cycles after the last beat, bound %0d", what,
                        model.pending(), cycle - start, limit));
       end
@@ -551,10 +569,26 @@ module gemv_tb;
     end
   endtask
 
+  // SUSTAINED RATE
+  // Cycles per ROW header from the 65th header to the last, so that the fill of the slots is left out.
+  function automatic void report_rate();
+    longint span;
+    real cycles_per_row;
+    if (header_cycles.size() < 1000) begin
+      fail($sformatf("only %0d rows in a sustained run, at least 1000 needed", header_cycles.size()));
+    end
+    span = header_cycles[header_cycles.size() - 1] - header_cycles[64];
+    cycles_per_row = real'(span) / real'(header_cycles.size() - 65);
+    $display("FIGURE cycles_per_row %0.2f", cycles_per_row);
+    $display("rows %0d over %0d cycles from the 65th header", header_cycles.size(), span);
+    if (cycles_per_row > 12.0) begin
+      fail($sformatf("sustained rate %0.2f cycles a row is above 12.0", cycles_per_row));
+    end
+  endfunction
+
   // WORKLOAD
   task automatic run_workload(bit six_lanes);
     int rows;
-    real cycles_per_row;
     realtime idle_start;
     realtime idle_end;
 
@@ -571,17 +605,10 @@ module gemv_tb;
     end
     wait_stream_sent(rows * 30);
 
-    cycles_per_row = real'(header_cycles[header_cycles.size() - 1] - header_cycles[64]) /
-                     real'(header_cycles.size() - 65);
-    $display("FIGURE cycles_per_row %0.2f", cycles_per_row);
+    report_rate();
     if (!six_lanes) begin
       $display("FIGURE load_start_ns %0d", longint'(header_times[64]));
       $display("FIGURE load_end_ns %0d", longint'(header_times[header_times.size() - 1]));
-    end
-    $display("rows %0d over %0d cycles from the 65th header", header_cycles.size(),
-             header_cycles[header_cycles.size() - 1] - header_cycles[64]);
-    if (cycles_per_row > 12.0) begin
-      fail($sformatf("sustained rate %0.2f cycles a row is above 12.0", cycles_per_row));
     end
 
     wait_drained(4000);
@@ -595,6 +622,25 @@ module gemv_tb;
       $display("FIGURE idle_end_ns %0d", longint'(idle_end));
       run_cycles(16);
     end
+  endtask
+
+  // THREE-ROW TOKENS
+  // Short tokens keep all three slice registers in use, so an ACT that waits for old rows shows in the rate.
+  task automatic run_tokens3();
+    int rows;
+
+    wait_reset_done();
+    ready_mode = READY_HIGH;
+    source.send_cfg(16'h0000, 16'($urandom));
+    rows = 0;
+    while (rows < 1040) begin
+      source.send_token(3, VECTOR_RANDOM);
+      rows += 3;
+    end
+    wait_stream_sent(rows * 30);
+
+    report_rate();
+    wait_drained(4000);
   endtask
 
   // BACKPRESSURE
@@ -673,6 +719,35 @@ module gemv_tb;
       source.send_token(source.token_length(), VECTOR_RANDOM);
     end
     wait_drained(8000);
+
+    // Reset with both ports stalled: results held by r_ready low, and the input held behind a CFG that
+    // waits for the rows outstanding.
+    for (int n = 0; n < 2; n++) begin
+      longint start;
+      int rows;
+      ready_mode = READY_LOW;
+      source.gap_percent = 0;
+      rows = 0;
+      while (rows < 40) begin
+        int length;
+        length = source.token_length();
+        source.send_token(length, VECTOR_RANDOM);
+        rows += length;
+      end
+      source.send_cfg(source.random_mask(), 16'($urandom));
+      source.send_token(3, VECTOR_RANDOM);
+      start = cycle;
+      while (!(offered && !sampled_w_ready && sampled_r_valid) && cycle - start < 3000) begin
+        tick();
+      end
+      $display("reset with %0d rows outstanding, result port stalled %0d, input stalled %0d", model.pending(),
+               sampled_r_valid, offered && !sampled_w_ready);
+      reset_and_restart(n + 1, n == 0 ? CFG : ROW, n[0], 1'b1);
+      ready_mode = READY_RANDOM;
+      source.send_token(source.token_length(), VECTOR_RANDOM);
+      wait_drained(8000);
+    end
+    source.gap_percent = 10;
 
     // reset at an edge that takes a result
     source.send_token(LANES, VECTOR_RANDOM);
@@ -892,9 +967,48 @@ module gemv_tb;
     end
   endfunction
 
+  // Slice register reuse after a reset. With one lane the first token is still being read when the third
+  // and fourth ACTs arrive, and the fourth reuses its register, so an early overwrite shows in its sums.
+  // The specification bounds no ACT's wait, so the waits are printed and only the results are checked.
+  task automatic check_slice_reuse(bit stall_results, int tokens);
+    int lane;
+    int first;
+    string label;
+
+    request_reset(1, 1'b0);
+    tick();
+    wait_reset_done();
+    lane = $urandom_range(LANES - 1);
+    source.gap_percent = 0;
+    source.send_cfg(16'h0001 << lane, 16'hE000 | 16'(lane));
+    first = act_records.size();
+    source.send_token(12, VECTOR_RANDOM);
+    for (int t = 1; t < tokens; t++) begin
+      source.send_token(3, VECTOR_RANDOM);
+    end
+    ready_mode = stall_results ? READY_LOW : READY_HIGH;
+    wait_stream_sent(tokens * 1000);
+
+    label = $sformatf("slice reuse on lane %0d", lane);
+    if (stall_results) begin
+      label = {label, " with results stalled"};
+    end
+    for (int n = 1; n < tokens; n++) begin
+      act_record_t record;
+      record = act_records[first + n];
+      $display("%s: ACT %0d from %0d to %0d cycles after ACT 1, %0d cycles of w_ready low in it, %0d results out",
+               label, n + 1, record.first_beat - act_records[first].first_beat,
+               record.last_beat - act_records[first].first_beat, record.last_beat - record.previous_beat - 8,
+               record.results - act_records[first].results);
+    end
+    ready_mode = READY_HIGH;
+    wait_drained(tokens * 1000);
+  endtask
+
   task automatic run_corners();
     bit [1023:0] minimum;
     bit [1023:0] maximum;
+    int rows;
 
     check_reference_extremes();
     wait_reset_done();
@@ -964,6 +1078,24 @@ module gemv_tb;
     source.gap_percent = 20;
     wait_drained(4000);
 
+    // more rows than slots with the result port stalled, a reserved beat and a CFG behind them
+    ready_mode = READY_LOW;
+    rows = 0;
+    while (rows < SLOTS + LANES) begin
+      int length;
+      length = source.token_length();
+      source.send_token(length, VECTOR_RANDOM);
+      rows += length;
+    end
+    source.send_reserved();
+    source.send_cfg(source.random_mask(), 16'($urandom));
+    source.send_token(3, VECTOR_RANDOM);
+    run_cycles(SLOTS * ROW_BEATS * 2);
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    wait_drained(8000);
+    source.send_cfg(16'h0000, 16'h4141);
+
     // extremes: all -128, and +127 against -128
     minimum = source.random_vector(VECTOR_MIN);
     maximum = source.random_vector(VECTOR_MAX);
@@ -979,6 +1111,10 @@ module gemv_tb;
     source.send_row(6, source.random_vector(VECTOR_EXTREME));
     source.send_row(7, minimum);
     wait_drained(3000);
+
+    // three slice registers in turn, the fourth ACT on the first one's register
+    check_slice_reuse(1'b1, 4);
+    check_slice_reuse(1'b0, 7);
   endtask
 
   // MIXED RANDOM TRAFFIC
@@ -1040,6 +1176,7 @@ module gemv_tb;
     case (test_name)
       "workload": run_workload(1'b0);
       "sustained6": run_workload(1'b1);
+      "tokens3": run_tokens3();
       "backpressure": run_backpressure();
       "reset": run_reset();
       "wakeup": run_wakeup();

@@ -1005,6 +1005,111 @@ module gemv_tb;
     wait_drained(tokens * 1000);
   endtask
 
+  function automatic bit outstanding_rows_complete();
+    foreach (model.expected[i]) begin
+      if (!model.expected[i].complete()) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Epoch wrap with every slot held. The first token after a reset takes all 64 slots while the results
+  // are stalled, then four ACTs with no rows bring the epoch back to its register and past it, and one
+  // short token follows. Waits with r_ready low are only printed, since no bound covers them.
+  // With rows_first the 64 rows come ahead of the first ACT, so all of them count against epoch 0 at
+  // once and a row count that wraps at 64 lets the fourth ACT overwrite that register too early.
+  task automatic check_epoch_wrap(bit one_lane, bit rows_first);
+    int first;
+    int lane;
+    int held;
+    int quiet_limit;
+    longint stall_limit;
+    longint raised;
+    longint quiet_start;
+    longint no_result;
+    longint ready_low;
+    string label;
+
+    request_reset(1, 1'b0);
+    tick();
+    wait_reset_done();
+    ready_mode = READY_LOW;
+    source.gap_percent = 0;
+    label = "epoch wrap on all lanes";
+    if (one_lane) begin
+      lane = $urandom_range(LANES - 1);
+      source.send_cfg(16'h0001 << lane, 16'hD000 | 16'(lane));
+      label = $sformatf("epoch wrap on lane %0d", lane);
+    end
+    if (rows_first) begin
+      label = {label, " with the rows ahead of ACT 1"};
+    end
+    first = act_records.size();
+    if (rows_first) begin
+      source.send_rows_only(SLOTS);
+      source.send_act(source.random_vector(VECTOR_RANDOM));
+    end else begin
+      source.send_token(SLOTS, VECTOR_RANDOM);
+    end
+    for (int t = 0; t < 4; t++) begin
+      source.send_act(source.random_vector(VECTOR_RANDOM));
+    end
+    source.send_token(3, VECTOR_RANDOM);
+
+    // results stalled until the last ACT is in
+    stall_limit = cycle + SLOTS * (ROW_BEATS + (one_lane ? 80 : 20)) + 1000;
+    while (cycle < stall_limit &&
+           !(act_records.size() == first + 6 && act_records[first + 5].last_beat >= 0)) begin
+      tick();
+    end
+    held = model.pending();
+    $display("%s: %0d rows held, %0d of 6 ACTs in, after %0d cycles with results stalled", label, held,
+             act_records.size() - first, cycle - act_records[first].first_beat);
+    if (held < SLOTS) begin
+      fail($sformatf("%s: %0d rows outstanding with results stalled, expected at least %0d", label, held, SLOTS));
+    end
+
+    // drain with r_ready held high
+    ready_mode = READY_HIGH;
+    tick();
+    raised = cycle;
+    quiet_limit = -1;
+    quiet_start = 0;
+    no_result = 0;
+    ready_low = 0;
+    while (!stream_empty() || model.pending() > 0) begin
+      tick();
+      no_result = (last_result_cycle == cycle || model.pending() == 0 || !outstanding_rows_complete()) ? 0 :
+                  no_result + 1;
+      ready_low = sampled_w_ready ? 0 : ready_low + 1;
+      if (no_result > 2000) begin
+        fail($sformatf("%s: no result for %0d cycles with %0d outstanding", label, no_result, model.pending()));
+      end
+      if (ready_low > 10000) begin
+        fail($sformatf("%s: w_ready low for %0d cycles", label, ready_low));
+      end
+      if (quiet_limit < 0 && stream_empty()) begin
+        quiet_start = (last_w_transfer_cycle > raised) ? last_w_transfer_cycle : raised;
+        quiet_limit = drain_limit();
+      end
+      if (quiet_limit >= 0 && model.pending() > 0 && cycle - quiet_start >= quiet_limit) begin
+        fail($sformatf("%s: %0d results still outstanding %0d cycles after the last beat, bound %0d", label,
+                       model.pending(), cycle - quiet_start, quiet_limit));
+      end
+    end
+
+    for (int n = 1; n < 6; n++) begin
+      act_record_t record;
+      record = act_records[first + n];
+      $display("%s: ACT %0d from %0d to %0d cycles after ACT 1, %0d results out", label, n + 1,
+               record.first_beat - act_records[first].first_beat, record.last_beat - act_records[first].first_beat,
+               record.results - act_records[first].results);
+    end
+    $display("%s: r_ready high %0d cycles after ACT 1, drained %0d cycles later, %0d after the last beat (bound %0d)",
+             label, raised - act_records[first].first_beat, cycle - raised, cycle - quiet_start, quiet_limit);
+  endtask
+
   task automatic run_corners();
     bit [1023:0] minimum;
     bit [1023:0] maximum;
@@ -1115,6 +1220,11 @@ module gemv_tb;
     // three slice registers in turn, the fourth ACT on the first one's register
     check_slice_reuse(1'b1, 4);
     check_slice_reuse(1'b0, 7);
+
+    // all slots held across a wrap of the epoch, on all lanes and on one, then with the rows ahead of ACT 1
+    check_epoch_wrap(1'b0, 1'b0);
+    check_epoch_wrap(1'b1, 1'b0);
+    check_epoch_wrap(1'b0, 1'b1);
   endtask
 
   // MIXED RANDOM TRAFFIC

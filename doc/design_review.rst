@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
-Rows 1 to 18 come from that first review, and rows 19 to 21 from a second review of the fixed plan. Each fix
+Rows 1 to 18 come from that first review, and rows 19 to 21 from a second review of the fixed plan. Rows 22
+to 29 come from a review of the plan as changed for 10 lanes, rows 30 to 32 from faults that the bench, the
+gate-level simulation and the scan shift simulation found in the design, and rows 33 to 36 from a review of
+the change to three slice registers. Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -28,8 +31,8 @@ with ``+seed=N``.
      - Tokens of 3 rows with one slice register. Every token boundary waits for the last old row's last
        activation read, so a row costs 13 to 16 cycles.
      - serious
-     - Two slice registers, one for each epoch, chosen per row.
-     - ``workload`` and ``sustained6``, with 3-row and ``LANES``\ +1-row tokens
+     - Two slice registers, one for each epoch, chosen per row (three since row 22).
+     - ``workload`` and ``sustained6``, with 3-row and ``LANES``\ +1-row tokens, and ``tokens3``
    * - 3
      - Reset, then ROWs, then an ACT. The rows wait on epoch 0, the ACT toggles and waits for epoch 0 to
        drain, and the stream stops for good once 64 rows are held.
@@ -152,3 +155,101 @@ with ``+seed=N``.
        registers release.
      - ``reset`` (results carry tag 0, and 32 rows finish in the time only several lanes allow), RTL
        assertions that reset clears the configuration and that a masked lane starts no row
+   * - 22
+     - A stream of tokens of exactly 3 rows with two slice registers. The ACT of token n+2 waits for the
+       last activation read of token n, which needs about 56 cycles in a lane, so each token boundary
+       stalls and a row costs about 13.5 cycles (14.0 measured) against the goal of 12.
+     - serious
+     - Three slice registers, an epoch that counts 0, 1, 2. An ACT waits only for the token three back,
+       and the stream alone sets 11.7 cycles a row.
+     - ``tokens3`` (fails above 12.0 cycles a row, 11.66 measured at 8 and 10 lanes)
+   * - 23
+     - The 64-cycle bound for one ROW on an idle engine said nothing of later ROWs. A second ROW sent
+       behind it can take the bank ports and delay the first result legitimately.
+     - serious
+     - The bound holds only while no further ROW header is accepted until the result is transferred.
+     - ``lanes`` (single rows on each lane alone, 50 of 64 cycles used at 8 lanes)
+   * - 24
+     - The raw ``rst_n`` opens the core clock gate in the same cycle. That gate sits at the clock root, about
+       250 ps ahead of the mean arrival from which the 50% input budget counts, so the path keeps little
+       margin.
+     - minor
+     - No RTL change, since the term is what lets ``r_valid`` clear at power-up (row 30). Clock gates are LVT,
+       and the path's slack stands in each run record.
+     - sign-off setup at SS in both modes (run 007)
+   * - 25
+     - The plan did not say how the port flops' clear holds between the sampled ``rst_n``, the first retiming
+       flop and the unit reset register. A gap of one edge would let a port accept a transfer in reset.
+     - minor
+     - The plan states the clear terms, ``~rst_n | ~rst_seen_n | input_rst`` and the same with ``rob_rst``.
+     - ``reset`` (pulses of one to four edges in mid-traffic, and an access in the first cycle after each)
+   * - 26
+     - The plan described the arbiters' state as one-hot, the activation select as taken in the lane's
+       operand cycle, and the throughput at 8 lanes while the design had 10.
+     - minor
+     - The plan describes the thermometer mask, the select registered in the hub one cycle ahead, and the
+       throughput as a function of ``LANES``.
+     - ``corners`` (all lanes on one bank), ``workload``, ``sustained6``
+   * - 27
+     - At 10 lanes the loop's request and grant wires reach about 80 um, against 50 um in the budget.
+     - minor
+     - The budget allows 50 to 80 um. With 8 lanes the lane columns are shorter.
+     - sign-off setup at SS (run 007)
+   * - 28
+     - ``LANES`` was chosen from a routed count at one value and a placed estimate at another, whose cells
+       differ by the tree, repair and hold buffers.
+     - minor
+     - Every value tried is laid out by the same flow and compared on routed cells, taps and fill aside.
+     - run 007 (routed counts at 8 and 9 lanes with three registers, 10 with two)
+   * - 29
+     - The drain bound did not require every beat of the outstanding ROWs to have been accepted. A ROW cut
+       short by a quiet stream can never finish.
+     - minor
+     - The bounds hold only once every beat of the outstanding ROWs and every ACT that they use has been
+       accepted.
+     - ``bursts``, ``lanes`` (the drain bound is applied only after every beat has been accepted)
+   * - 30
+     - Power-up with the core gate's enable flop low and ``r_valid`` high. The enable stays low through
+       reset, since idle needs an empty output buffer, and ``r_valid`` never clears.
+     - serious
+     - A low ``rst_n`` opens the core clock gate directly.
+     - sign-off gate-level simulation of every run from three random starts and from all ones
+   * - 31
+     - The register-level clock gates that synthesis infers had their test enable tied low, so the
+       registers behind them held still during a shift and the chains broke.
+     - serious
+     - The scan swap connects the test enable of every clock gate to ``scan_en``.
+     - the project's scan shift simulation through all 8 chains on the routed netlist
+   * - 32
+     - After a reset, ROWs and then a CFG before any ACT, or more than 64 ROWs before the first ACT. The CFG
+       or the 65th header waits for rows that wait for an ACT behind it, and the stream stops for good.
+     - serious
+     - Sender rules in the specification: an ACT before the next CFG once ROWs are sent, and before the 65th
+       ROW after a reset.
+     - ``lanes`` (64 rows held by rows waiting for the first ACT, then the ACT), the bench's sender keeps both
+       rules in every run
+   * - 33
+     - The third 1,024-bit register and the 96-to-1 word select of each lane add about 7,000 cells, so at
+       10 lanes the design would land near 57,000 cells and 49.5% in the old outline.
+     - serious
+     - ``LANES`` is 8, from routed counts at 8 and 9 lanes, and the outline is derived again at 46%.
+     - run 007 (49,481 routed cells), ``check-layout`` (46.0% at the floorplan)
+   * - 34
+     - The timing budget still named a 64-to-1 activation select.
+     - minor
+     - The budget names the 96-to-1 select, which still fits in about 0.5 ns.
+     - sign-off setup at SS (run 007)
+   * - 35
+     - The plan did not state the reset state and width of the epoch logic. A counter left set across a
+       reset, or one of 6 bits that wraps under a 64-row token, lets an ACT overwrite a register in use or
+       wait for good.
+     - minor
+     - Reset clears the epoch, the three loaded flags and the three counters, which count 0 to 64 in 7 bits.
+     - ``corners`` (a 64-row token followed by empty tokens, and an epoch that wraps twice on one lane),
+       ``reset``
+   * - 36
+     - The last word of a row and the first word of a row of the next token, granted in consecutive cycles,
+       would read the wrong register if the select took the lane's current epoch.
+     - minor
+     - The epoch travels down the read pipeline with the word index.
+     - ``tokens3``, ``corners`` (one lane running rows of consecutive tokens back to back)

@@ -55,6 +55,13 @@ set row_height  [expr {[$site getHeight] / double($dbu)}]
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
 set core_width  [snap [expr {$core_height * $core_aspect}] $site_width]
+
+# The outline is frozen with the RTL. The size derived above is only reported, so that a
+# later netlist shows how far its utilization has moved from the 46% start.
+puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+  $core_width $core_height $core_width_frozen $core_height_frozen]
+set core_width  $core_width_frozen
+set core_height $core_height_frozen
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

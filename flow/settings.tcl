@@ -2,6 +2,8 @@
 set core_utilization   0.46     ;# cells with scan flops, and macros, over the core
 set core_aspect        1.3      ;# width over height
 set core_margin        2.16     ;# die edge to core, in um
+set core_width_frozen  168.156  ;# outline frozen with the RTL, from 46% of the synthesized area
+set core_height_frozen 129.330
 set bank_channel       14.04    ;# between the pin edges of a bank pair
 set macro_halo         2.0      ;# rows kept clear around every macro
 set macro_pin_layer    M4

@@ -107,6 +107,10 @@ def check_settings(check, settings, record):
                  f"{record['utilization']:.3f} against 0.46")
     aspect = record["core_width_um"] / record["core_height_um"]
     check.expect(abs(aspect - 1.3) <= 0.01, "outline", f"core aspect {aspect:.3f}, target 1.3")
+    frozen = (float(settings["core_width_frozen"]), float(settings["core_height_frozen"]))
+    built = (record["core_width_um"], record["core_height_um"])
+    check.expect(all(abs(a - b) < 1e-3 for a, b in zip(frozen, built)), "frozen outline",
+                 f"core {built[0]:.3f} x {built[1]:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
     check.expect(float(settings["bank_channel"]) >= 14.0, "bank channel setting",
                  f"{settings['bank_channel']} um, at least 14")
     check.expect(int(settings["scan_chains"]) == 8, "scan chain setting", f"{settings['scan_chains']} chains")
@@ -320,7 +324,7 @@ def main():
     parser.add_argument("--resets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--self-test", action="store_true",
-                        help="move one west pin to the east edge and expect the check to fail")
+                        help="move one west pin to the east edge, then widen the core, and expect the check to fail on each")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -334,13 +338,24 @@ def main():
         layer, (x, y) = design["pins"][port]
         design["pins"][port] = (layer, (design["die"][2], y))
         check = run_checks(design, settings, record, sizes, resets)
-        if any(fault.startswith("pin sides") for fault in check.faults):
-            print(f"self-test: {port} moved to the east edge is caught:")
-            for fault in check.faults:
-                print(f"  FAIL {fault}")
-            return 0
-        print(f"self-test: {port} moved to the east edge was not caught")
-        return 1
+        if not any(fault.startswith("pin sides") for fault in check.faults):
+            print(f"self-test: {port} moved to the east edge was not caught")
+            return 1
+        print(f"self-test: {port} moved to the east edge is caught:")
+        for fault in check.faults:
+            print(f"  FAIL {fault}")
+
+        # one site wider than the frozen outline
+        design = read_def(args.def_file)
+        wider = dict(record, core_width_um=record["core_width_um"] + 0.054)
+        check = run_checks(design, settings, wider, sizes, resets)
+        if not any(fault.startswith("frozen outline") for fault in check.faults):
+            print("self-test: a core one site wider than the frozen outline was not caught")
+            return 1
+        print("self-test: a core one site wider than the frozen outline is caught:")
+        for fault in check.faults:
+            print(f"  FAIL {fault}")
+        return 0
 
     check = run_checks(design, settings, record, sizes, resets)
     for fault in check.faults:

@@ -332,6 +332,10 @@ um2. A 1.3:1 landscape rectangle of that area is about 154 x 118 um.
       * - Placed cells, routed
         - 49,481 standard cells (taps and fill aside) and 9 macros in run 007
 
+   RTL freeze is declared at commit ``3120cda``, with this outline. The floorplan takes the core from its
+   settings from then on, and reports the size that the netlist would give at 46%. An RTL change after the
+   freeze needs a reason from a report, a review or a failing test.
+
 ::
 
     north +--------------------------------------------------------------+

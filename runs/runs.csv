@@ -1,7 +1,7 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
-001,2026-12-22,wip,route (stopped),22.8,0.0,10.2,0,-,6590,41649,8 lanes; detailed route found no access to 300 north bank pins off the M4 tracks (001-macro-pin-access.rst)
-001b,2026-12-22,wip,route (fill stopped),20.0,0.0,10.0,0,0,-,-,10 lanes; pins on tracks; fill lacked LVT and SLVT fillers (001-macro-pin-access.rst)
-002,2026-12-22,wip,route,22.8,0.0,8.4,0,0,7824,48576,sign-off: shift hold -12.3 ps at FF; 3 ports without buffer; flops RVT (002-shift-hold-port-buffers.rst)
-003,2026-12-22,wip,route,21.8,0.0,6.4,0,0,7921,50009,both modes timed; ports buffered; LVT flops; sign-off slack +28.3/+6.2 ps and clocks pass (002-shift-hold-port-buffers.rst)
-004,2026-12-22,wip,route,15.2,0.0,10.9,0,0,8074,52195,M6 to M9 strap pairs with adjacent-layer vias; empty macro cells in GDS; hold margin 15 ps; sign-off slack +24.1/+11.3 ps and clocks pass (004-grid-vias-macro-pins.rst)
-005,2026-12-22,wip,route,13.6,0.0,13.7,0,0,8052,51805,M6/M7 pairs at 8.1 um (IR estimate 0.96/1.07 % at 54 mW); clock gates LVT for the rst_n to core gate enable path; sign-off slack +12.7/+12.8 ps and clocks pass (005-mesh-pitch-root-gate.rst)
+001,2026-12-22,uncommitted,route (stopped),22.8,0.0,10.2,0,-,6590,41649,8 lanes; detailed route found no access to 300 north bank pins off the M4 tracks (001-macro-pin-access.rst)
+001b,2026-12-22,uncommitted,route (fill stopped),20.0,0.0,10.0,0,0,-,-,10 lanes; pins on tracks; fill lacked LVT and SLVT fillers (001-macro-pin-access.rst)
+002,2026-12-22,uncommitted,route,22.8,0.0,8.4,0,0,7824,48576,sign-off: shift hold -12.3 ps at FF; 3 ports without buffer; flops RVT (002-shift-hold-port-buffers.rst)
+003,2026-12-22,uncommitted,route,21.8,0.0,6.4,0,0,7921,50009,both modes timed; ports buffered; LVT flops; sign-off slack +28.3/+6.2 ps and clocks pass (002-shift-hold-port-buffers.rst)
+004,2026-12-22,uncommitted,route,15.2,0.0,10.9,0,0,8074,52195,M6 to M9 strap pairs with adjacent-layer vias; empty macro cells in GDS; hold margin 15 ps; sign-off slack +24.1/+11.3 ps and clocks pass (004-grid-vias-macro-pins.rst)
+005,2026-12-22,uncommitted,route,13.6,0.0,13.7,0,0,8052,51805,M6/M7 pairs at 8.1 um (IR estimate 0.96/1.07 % at 54 mW); clock gates LVT for the rst_n to core gate enable path; sign-off slack +12.7/+12.8 ps and clocks pass (005-mesh-pitch-root-gate.rst)

@@ -1,0 +1,18 @@
+name,figure,value
+gemv,bench_cycles_per_row,9.94
+gemv,bench_idle_end_ns,11187
+gemv,bench_idle_start_ns,9401
+gemv,bench_load_end_ns,9320
+gemv,bench_load_start_ns,647
+gemv,cell_area_um2,8088.44
+gemv,core_area_um2,21747.6
+gemv,die_area_um2,23051.4
+gemv,excepted_endpoints,0
+gemv,exceptions,1
+gemv,hold_slack_ns,0.010466
+gemv,period_ns,0.893
+gemv,power_mw,56.1751
+gemv,setup_slack_ns,0.014315
+gemv,synth_cells,38143
+gemv,timed_endpoints,49305
+gemv,wire_length_um,574485

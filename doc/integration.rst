@@ -109,7 +109,8 @@ functional state.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database. They are to be produced.
+``make handoff`` builds every view from the routed database into ``build/handoff/``. Each timing view is
+written in a session of its own with only its corner loaded, from constraints without driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -123,16 +124,17 @@ Hand-off views
    * - LEF
      - outline, pins with layers, and blockages of M1 to M9
    * - Liberty
-     - timing views at SS, TT and FF, with the port arcs and the clock insertion delay
+     - timing views at SS and FF, with the port arcs and the clock insertion delay
    * - netlist
      - the final Verilog netlist with scan stitched
    * - SPEF
-     - parasitics extracted from the final layout
+     - parasitics extracted from the final layout, for SS and FF
    * - SDC
      - constraints for the modes ``func`` and ``shift``
 
-Not signed off yet
-------------------
+Sign-off status
+---------------
 
-This section is filled in from the sign-off run. It lists each check that is still open, with its figure
-and cause.
+The views of run 007 come from a layout whose whole sign-off run is recorded in the run table. Every
+figure that involves the SRAM macros rests on their typical-only models and is an estimate. The checks
+that are still open, if any, stand in the sign-off pending list with their figures and causes.

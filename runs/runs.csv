@@ -5,3 +5,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 003,2026-12-22,uncommitted,route,21.8,0.0,6.4,0,0,7921,50009,both modes timed; ports buffered; LVT flops; sign-off slack +28.3/+6.2 ps and clocks pass (002-shift-hold-port-buffers.rst)
 004,2026-12-22,uncommitted,route,15.2,0.0,10.9,0,0,8074,52195,M6 to M9 strap pairs with adjacent-layer vias; empty macro cells in GDS; hold margin 15 ps; sign-off slack +24.1/+11.3 ps and clocks pass (004-grid-vias-macro-pins.rst)
 005,2026-12-22,uncommitted,route,13.6,0.0,13.7,0,0,8052,51805,M6/M7 pairs at 8.1 um (IR estimate 0.96/1.07 % at 54 mW); clock gates LVT for the rst_n to core gate enable path; sign-off slack +12.7/+12.8 ps and clocks pass (005-mesh-pitch-root-gate.rst)
+006,2026-12-22,e6b2371,sign-off (whole),38.1,0.0,11.0,0,0,-,50792,two slice registers and 10 lanes; every check passed but record; sign-off figures (006-first-whole-signoff.rst)
+007a,2026-12-22,e6b2371,route,34.1,0.0,11.0,0,0,8026,50792,run 006's commit rebuilt for the lanes comparison; flow figures (007-three-slice-registers.rst)
+007b,2026-12-22,uncommitted,route,6.4,0.0,-0.5,0,0,8874,55297,three slice registers and 9 lanes; not chosen; flow figures (007-three-slice-registers.rst)
+007,2026-12-22,30b8bc6,sign-off (whole),14.3,0.0,10.5,0,0,8088,49481,three slice registers and 8 lanes; frozen outline; sign-off figures (007-three-slice-registers.rst)

@@ -1,0 +1,91 @@
+# Cloudberry-GEMV
+
+Cloudberry-GEMV is the sparse-activation INT8 GEMV engine of an LLM decode accelerator, built here as one
+flat ASAP7 hard macro, `gemv`, at 1.12 GHz (893 ps). It takes an INT8 activation slice and a stream of
+predicted-active weight rows on one 128-bit valid/ready input, stages each row in eight 256x32 SRAM banks,
+computes it on one of eight 4-way INT8 dot-product lanes with an exact INT32 accumulator, and releases
+`{tag, row index, INT32 partial}` results in arrival order through a 64x64 reorder buffer on a 64-bit
+output. The specification is `doc/interface.rst`, the plan with its floorplan and clocking `doc/plan.rst`.
+
+![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
+
+## Targets and results
+
+Figures come from run 007 in `runs/`, on the design of commit `30b8bc6`: the layout from `make layout`,
+the whole sign-off run `signoff run signoff/gemv.toml --record` and the project's own checks
+(`make signoff-checks`) on the routed layout. SRAM timing and power rest on typical-only macro models and
+are estimates.
+
+| Item | Target | Measured (run 007) |
+|---|---|---|
+| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) |
+| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) |
+| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above |
+| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 19.7 ps) |
+| Output delay, result stream | 445 ps | met |
+| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) |
+| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros |
+| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen |
+| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) |
+| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) |
+| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations |
+| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) |
+| Static IR drop | at most 3% per rail | 0.89% (6.2 mV) |
+| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload |
+| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) |
+| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) |
+| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist |
+| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches |
+| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 18 of 20 (control) |
+
+## Status
+
+RTL freeze is declared at commit `3120cda` (three slice registers, `LANES` = 8) with the outline above,
+which `flow/settings.tcl` fixes, `check-layout` holds and sign-off's goals on core and die area check. After
+the freeze, an RTL change needs a reason from a report, a review or a failing test.
+
+Closed: every target in the table, and the whole sign-off run of run 007 (see `runs/007-three-slice-registers.rst`
+for the verdict and report excerpts). `signoff/pending` lists what is still open.
+
+Known weaknesses, listed rather than hidden:
+
+* Four mutants survive the bench. Three change only when a clock gate opens (SE of one lane gate stuck at
+  1, the lane gate's operand term inverted, the idle term's held-beat input stuck at 0), where another
+  enable term already covers the case, and one changes the dispatcher's round-robin order, which the
+  specification leaves free. None of them changes a result, so no port-level test can see them.
+* The tightest setup path is the raw `rst_n` into the core clock gate's enable (+14.3 ps at SS). The
+  gate sits at the clock root, about 250 ps ahead of the mean arrival from which the port budget counts.
+* Both SRAM models are typical only, so every path and power figure that touches them is an estimate.
+
+## Building and testing
+
+The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench,
+coverage and mutant checks on the RTL, the flow through placement, the equivalence check of the placed
+netlist against the RTL, the early sign-off run on the placed DEF, the floorplan and scan check
+(`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty
+for SS and FF, netlist, SPEF, SDC in `build/handoff/`), runs the whole sign-off command and then the
+project's own checks on the routed layout. Stages are `make syn floorplan pdn gpl place cts grt route eco
+gds handoff`; each saves its database in `build/pnr/` and reruns only when the content of its inputs
+changes.
+
+Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
+signed off), OpenROAD, KLayout, Verilator, Python 3, and the synthesis, place-and-route, equivalence and
+four-state simulation tools named with their versions in `tools/README.rst`, which also says which tool
+runs each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `LANES` is set in `gemv_pkg` |
+| `macros/` | behavioural models of the two SRAM macros |
+| `model/`, `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC for modes `func` and `shift` |
+| `flow/` | layout scripts, one a stage |
+| `tools/` | tool bindings, synthesis script and versions |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `doc/` | specification, plan, design review, integration notes |
+| `runs/` | run table and run records |

@@ -35,6 +35,8 @@ write_job() {
     echo "constants: {scan_en: 0}"
     echo "reset: {rst_n: 0}"
     echo "reset_cycles: 24"
+    # Synthesis infers clock gates, and its hints ask for them to be read as enables.
+    echo "clock_gates: as_enables"
     echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
     echo "hints: ['in/stages']"
     echo "threads: ${NUM_THREADS:-4}"

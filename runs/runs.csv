@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 007a,2026-12-22,e6b2371,route,34.1,0.0,11.0,0,0,8026,50792,run 006's commit rebuilt for the lanes comparison; flow figures (007-three-slice-registers.rst)
 007b,2026-12-22,uncommitted,route,6.4,0.0,-0.5,0,0,8874,55297,three slice registers and 9 lanes; not chosen; flow figures (007-three-slice-registers.rst)
 007,2026-12-22,30b8bc6,sign-off (whole),14.3,0.0,10.5,0,0,8088,49481,three slice registers and 8 lanes; frozen outline; sign-off figures (007-three-slice-registers.rst)
+008,2026-12-22,1c8ec4e,sign-off (whole),14.3,0.0,10.5,0,0,8088,49481,run 007 layout rebuilt from the committed files (same final.def); whole sign-off without record: SIGNOFF PASS (007-three-slice-registers.rst)

@@ -53,8 +53,8 @@ rebuilt, levels and faults not applicable); `runs/007-three-slice-registers.rst`
 Open:
 
 * The project's equivalence check of the flow's netlists against the RTL (`make equivalence`) ends undecided
-  on the frozen RTL: five jobs on the synthesized and the placed netlist ran out of their time budget after
-  about 1,290 s each without a proof (`tools/README.rst` has the jobs and the log lines). An undecided proof
+  on the frozen RTL: six jobs on the synthesized and the placed netlist ended without a proof, most of them
+  when their search ran out of its time budget after about 1,290 s (`tools/README.rst` has the jobs and the log lines). An undecided proof
   is not a pass, so `make equivalence` fails and `make ci` leaves it out. What stands meanwhile is sign-off's
   own: `rtl` proves all 66 outputs, the clocks, resets and macro inputs of all registers, and the next state
   of 8,390 of 9,248 registers equal to the RTL, and covers the other 858 with 64 random runs of 20,000 cycles

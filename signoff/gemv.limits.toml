@@ -71,3 +71,9 @@ macro_mw = { fakeram7_256x32 = 1.2, fakeregfile_64x64 = 0.8 }
 [[goal]]
 figure = "bench_max_cycles_per_row"
 max = 12.0
+
+# Outline frozen with the RTL: die 172.476 x 133.650 um (core 168.156 x 129.330 um, 1.3:1, 46% start)
+[[goal]]
+figure = "die_area_um2"
+min = 23050
+max = 23053

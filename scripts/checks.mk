@@ -43,3 +43,21 @@ idle-power:
 checks-selftest:
 	$(PYTHON) scripts/checks_selftest.py --simulator "$(XPROP_SIM)" --synth $(CHECKS_SYNTH) \
 	    --placed $(CHECKS_PLACED) --power-dir $(CHECKS_DIR)/power --out $(CHECKS_DIR)/selftest
+
+# WORST PATHS
+# Register-to-register setup at SS in func, and hold at FF in both modes, on
+# the routed layout with the flow's parasitics. A report, not a check.
+REPORT_DIR := build/reports
+PATH_RUNS  := func:SS:setup func:FF:hold shift:FF:hold
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(REPORT_DIR)
+	@for run in $(PATH_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  sdc=$$( [ $$1 = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT) ); \
+	  PATH_MODE=$$1 PATH_CORNER=$$2 PATH_CHECK=$$3 PATH_SDC=$$sdc DEF_FILE=$(PNR_DIR)/final.def \
+	    SPEF_FILE=$(PNR_DIR)/final_$$2.spef openroad -no_splash -exit scripts/worst_paths.tcl \
+	    > $(REPORT_DIR)/worst_$$1_$$2_$$3.rpt 2>&1 || { tail -20 $(REPORT_DIR)/worst_$$1_$$2_$$3.rpt; exit 1; }; \
+	  grep -A12 'worst register-to-register' $(REPORT_DIR)/worst_$$1_$$2_$$3.rpt; \
+	done

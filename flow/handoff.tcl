@@ -8,6 +8,15 @@ set handoff_dir $::env(HANDOFF_DIR)
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $pnr_dir/final.odb
+
+# SHIFT CONSTRAINTS
+# The shift mode gets a session of its own, which writes only its SDC.
+if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
+  read_sdc $::env(SDC_SHIFT)
+  write_sdc $handoff_dir/${design}_shift.sdc
+  exit
+}
+
 read_sdc $handoff_dir/work/${design}_views.sdc
 set_wire_values
 read_spef -corner $corner $pnr_dir/final_$corner.spef
@@ -22,5 +31,5 @@ file copy -force $pnr_dir/final_$corner.spef $handoff_dir/${design}_$corner.spef
 if {$corner eq "SS"} {
   write_abstract_lef $handoff_dir/$design.lef
   read_constraints
-  write_sdc $handoff_dir/$design.sdc
+  write_sdc $handoff_dir/${design}_func.sdc
 }

@@ -102,6 +102,7 @@ def trace(graph, chains):
         length = 0
         latches = 0
         parity = 0
+        order = []
         while True:
             found = graph.reach(net)
             if len(found) != 1:
@@ -125,7 +126,8 @@ def trace(graph, chains):
             else:
                 length += 1
                 parity ^= 1 if pin == 'QN' else 0
-        results.append({'chain': index, 'length': length, 'invert': parity, 'latches': latches})
+            order.append((item.name, kind, parity))
+        results.append({'chain': index, 'length': length, 'invert': parity, 'latches': latches, 'order': order})
     missing = [flop.name for flop in graph.flops if flop.name not in owner]
     return results, missing, problems
 
@@ -169,6 +171,7 @@ def main():
     parser.add_argument('--chains', type=int, default=8)
     parser.add_argument('--lef-dir', default=os.path.expandvars('$FLOW_HOME/platforms/asap7/lef'))
     parser.add_argument('--output', help='chains as JSON, for the shift simulation')
+    parser.add_argument('--order', help='each chain from scan_in to scan_out, one stage a line, for the hand-off')
     arguments = parser.parse_args()
 
     # READ
@@ -200,7 +203,15 @@ def main():
     if arguments.output:
         with open(arguments.output, 'w') as handle:
             json.dump({'netlist': os.path.abspath(arguments.netlist), 'flops': len(graph.flops),
-                       'chains': results}, handle, indent=1)
+                       'chains': [{key: value for key, value in result.items() if key != 'order'}
+                                  for result in results]}, handle, indent=1)
+    if arguments.order:
+        # Inversion is counted from scan_in to each stage's output.
+        with open(arguments.order, 'w') as handle:
+            handle.write('# chain stage kind inverted instance\n')
+            for result in results:
+                for stage, (name, kind, parity) in enumerate(result['order']):
+                    handle.write('%d %d %s %d %s\n' % (result['chain'], stage, kind, parity, name))
     if missing:
         problems.append('%d flops on no chain, such as %s' % (len(missing), ', '.join(missing[:5])))
     if unenabled:

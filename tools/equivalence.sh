@@ -29,7 +29,9 @@ write_job() {
     echo "verilog_design2_top: '$DESIGN_TOP'"
     echo "liberty_files: [$(echo $libs | sed 's/ /, /g')]"
     echo "mode: replace"
-    echo "golden_x: free"
+    # The reference's findings name one x: the two-bit epoch index reads past the
+    # end of the three-entry epoch arrays, where the RTL leaves the value free.
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
@@ -79,5 +81,30 @@ case "$1" in
     eqcheck --config job.yaml > verdict.txt 2>&1 && status=0 || status=$?
     grep -E "Verdict|difference" verdict.txt | tail -3
     exit $status
+    ;;
+  selftest)
+    # The buffer in front of r_valid becomes an inverter; only exit 1 (a
+    # difference found) counts as a pass of the self-test.
+    work=$(realpath -m "$3")
+    rm -rf "$work"
+    mkdir -p "$work"
+    python3 - "$(realpath "$2")" "$work/bad.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+driver = re.compile(r'(\n\s*)BUF\w+(\s+\S+\s*\(\s*\.A\([^()]*\),\s*\.Y\(r_valid\)\);)')
+text, count = driver.subn(r'\1INVx2_ASAP7_75t_R\2', text, count=1)
+if count != 1:
+    sys.exit('self-test: no buffer drives r_valid')
+open(sys.argv[2], 'w').write(text)
+PY
+    prepare "$work/run" "$work/bad.v"
+    cd "$work/run"
+    eqcheck --config job.yaml > verdict.txt 2>&1 && status=0 || status=$?
+    grep -E "Verdict" verdict.txt | tail -1
+    if [ "$status" -ne 1 ]; then
+      echo "self-test FAIL: an inverted r_valid gave exit $status, not 1"
+      exit 1
+    fi
+    echo "self-test PASS: an inverted r_valid is found (exit 1)"
     ;;
 esac

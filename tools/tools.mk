@@ -27,3 +27,9 @@ endef
 define run_equivalence
 	$(TIMED) $(EQ_DIR)/time.txt $(CURDIR)/tools/equivalence.sh prove $(1) $(EQ_DIR)/run > $(EQ_DIR)/equivalence.log 2>&1 || { cat $(EQ_DIR)/equivalence.log; exit 1; }
 endef
+
+# run_equivalence_selftest NETLIST: the same job on a copy with r_valid inverted must find the difference
+define run_equivalence_selftest
+	$(CURDIR)/tools/equivalence.sh selftest $(1) $(EQ_DIR)/selftest > $(EQ_DIR)/selftest.log 2>&1 || { cat $(EQ_DIR)/selftest.log; exit 1; }
+	@tail -2 $(EQ_DIR)/selftest.log
+endef

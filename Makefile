@@ -57,7 +57,8 @@ include tools/tools.mk
 LAYOUT_COMMON  := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl)
 LAYOUT_REPORTS := flow/reports.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: all syn floorplan pdn gpl place cts grt route eco gds handoff layout equivalence check-layout picture \
+.PHONY: all syn floorplan pdn gpl place cts grt route eco gds handoff layout equivalence equivalence-selftest \
+  check-layout picture \
   clean-layout FORCE
 all: place equivalence check-layout picture
 layout: handoff gds
@@ -206,6 +207,10 @@ $(EQ_DIR)/pass: $(STAMP_DIR)/equivalence.sha256
 	@cat $(EQ_DIR)/equivalence.log
 	@touch $@
 
+equivalence-selftest: $(PNR_DIR)/$(EQ_STAGE).v $(SYN_DIR)/reset_registers.txt
+	@mkdir -p $(EQ_DIR)
+	$(call run_equivalence_selftest,$(PNR_DIR)/$(EQ_STAGE).v)
+
 # LAYOUT CHECK AND PICTURE
 check-layout: $(PNR_DIR)/$(LAYOUT_STAGE).def $(SYN_DIR)/reset_registers.txt
 	python3 scripts/check_layout.py --def $(PNR_DIR)/$(LAYOUT_STAGE).def --settings flow/settings.tcl \
@@ -235,17 +240,16 @@ SIGNOFF_JOBS   ?= 4
 
 .PHONY: ci signoff signoff-checks doc-picture
 
-# Landing checks: function on the RTL, the flow through placement, the early
-# sign-off run on the placed DEF, and the floorplan, scan and threshold-voltage
-# targets. The equivalence check of the placed netlist against the RTL ends
-# undecided on the frozen RTL (tools/README.rst), which counts as a failure, so it
-# is left out here and stands open in the README until it is settled.
+# Landing checks: function on the RTL, the flow through placement with the proof
+# of the placed netlist against the RTL and its self-test, the early sign-off run
+# on the placed DEF, and the floorplan, scan and threshold-voltage targets.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
 	$(MAKE) place check-layout LAYOUT_STAGE=4_place
+	$(MAKE) equivalence equivalence-selftest EQ_STAGE=4_place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
 	$(MAKE) vt-mix scan-shift xprop xprop-placed CHECKS_PLACED=$(PNR_DIR)/4_place
-	@echo "ci: 4 passed, 0 failed; not run: equivalence of the placed netlist (undecided, open)"
+	@echo "ci: 5 passed, 0 failed"
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks on the routed layout.

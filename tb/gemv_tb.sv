@@ -945,6 +945,23 @@ module gemv_tb;
       end
       drain_within_bound($sformatf("burst %0d", n));
     end
+
+    // One row more than the lanes ahead of the first ACT, so the first lane of the deal reads a second row while
+    // the rows behind are written. The wait and the idle input cycles move those writes over its last words.
+    for (int n = 0; n < 500; n++) begin
+      request_reset(1, 1'b0);
+      tick();
+      wait_reset_done();
+      source.gap_percent = 0;
+      source.send_rows_only(LANES + 1);
+      source.send_act(source.random_vector(VECTOR_RANDOM));
+      wait_stream_sent(SLOTS * ROW_BEATS * 2);
+      run_cycles($urandom_range(10, 50));
+      source.gap_percent = $urandom_range(5, 40);
+      source.gap_max = 1;
+      source.send_rows_only(LANES - 2 + $urandom_range(1));
+      drain_within_bound($sformatf("second row on the first lane, burst %0d", n));
+    end
   endtask
 
   // CORNER CASES

@@ -109,32 +109,70 @@ functional state.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``. Each timing view is
-written in a session of its own with only its corner loaded, from constraints without driving cells.
+``make handoff`` builds every view from the routed database into ``build/handoff/``, and ``make layout``
+builds the database and the views from a clean checkout. Each timing view is written in a session of its
+own with only its corner loaded, from constraints without driving cells. ``manifest.txt`` beside the views
+holds their SHA-256 sums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 20 54
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``gemv.gds``
      - the macro's layout. The kit ships no layout for the two SRAM macros, so the GDS refers to them by
        name and the top merges them.
    * - LEF
+     - ``gemv.lef``
      - outline, pins with layers, and blockages of M1 to M9
    * - Liberty
+     - ``gemv_SS.lib``, ``gemv_FF.lib``
      - timing views at SS and FF, with the port arcs and the clock insertion delay
    * - netlist
+     - ``gemv.v``
      - the final Verilog netlist with scan stitched
    * - SPEF
-     - parasitics extracted from the final layout, for SS and FF
+     - ``gemv_SS.spef``, ``gemv_FF.spef``
+     - parasitics extracted from the final layout. The kit has one set of extraction rules, so both files
+       hold the same values.
    * - SDC
-     - constraints for the modes ``func`` and ``shift``
+     - ``gemv_func.sdc``, ``gemv_shift.sdc``
+     - constraints of the modes ``func`` (893 ps) and ``shift`` (5 ns), with the port budgets counted from
+       the port registers' mean clock arrival
+   * - scan chains
+     - ``gemv_scan_chains.txt``
+     - each chain's stages in order from ``scan_in[i]`` to ``scan_out[i]``, one instance a line, with the
+       inversion counted from ``scan_in`` to each stage's output
+
+The chains of the release layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Length
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,154
+     - same polarity
+   * - 1, 2, 3
+     - 1,155
+     - inverted
+   * - 4
+     - 1,154
+     - same polarity
+   * - 5, 6, 7
+     - 1,155
+     - inverted
 
 Sign-off status
 ---------------
 
-The views of run 007 come from a layout whose whole sign-off run is recorded in the run table. Every
-figure that involves the SRAM macros rests on their typical-only models and is an estimate. The checks
-that are still open, if any, stand in the sign-off pending list with their figures and causes.
+The views of release 1.0 come from commit ``9e548a1``, built by ``make signoff`` on a clean checkout, whose
+whole sign-off run and ``--release`` run both ended in SIGNOFF PASS (run 011 in the run table). The
+hand-off report gives the figures. Every figure that involves the SRAM macros rests on their typical-only
+models and is an estimate. The sign-off pending list is empty.

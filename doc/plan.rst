@@ -362,6 +362,18 @@ um2. A 1.3:1 landscape rectangle of that area is about 154 x 118 um.
 * Static IR drop is at most 3% per rail, analysed with 1.2 mW for each bank macro and 0.8 mW for the ROB
   macro (10.4 mW in all) on top of the cells' power in the sustained workload.
 
+.. figure:: gemv_units.png
+   :width: 100%
+
+   Placed cells of run 007 by unit, with the SRAMs outlined (``make doc-picture`` draws it from the placed
+   DEF). Lanes 0 to 7 in red, green, blue, orange, purple, cyan, magenta and lime, the activation slices
+   pink, the dispatcher lavender, the input stage cream, the banks and arbiters teal, the ROB brown, the
+   clock tree yellow, and repair buffers and top-level cells grey.
+
+The placement follows the data flow. The input stage and the dispatcher fill the band between the bank
+rows, the three slice registers take the hub at full height, and each lane forms its own cluster east of
+the hub, with the ROB east of the lanes. The bank registers line the channels between the mirrored pairs.
+
 Budgets
 -------
 

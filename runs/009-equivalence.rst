@@ -109,6 +109,21 @@ placed, ``r_valid`` buffer inverted    not equivalent (1)   2 min
 The job in ``tools/equivalence.sh`` now carries ``golden_x: dont_care``, and
 ``make ci`` runs the proof of the placed netlist and its self-test.
 
+Open-tool cross-check
+---------------------
+
+While the cause was sought, a stand-in was also built with open tools
+(Yosys with read_slang and Liberty cell functions, ABC's ``iprove``): both
+sides with clock gates read as enables, flops cut and paired by the register
+record, and each unit's next states, outputs and macro pins proved for every
+state. On the placed netlist it passed in 184 s, 31 of 31 partitions, 9,238
+of 9,255 register bits paired (the other 17 are unused bits that synthesis
+drops). Its exact proof, with x read as 0, failed at 396 points only, in
+``u_slice.lane_act``, ``u_dispatch`` and ``u_ingress``, and the
+counterexample examined had the epoch index at 3. Once the project's own job
+passed, the stand-in was not kept, so this result can't be rebuilt from the
+repository.
+
 What the pass leaves out
 ------------------------
 
@@ -122,3 +137,8 @@ What the pass leaves out
   design while every unit pairs stays unexplained.
 * The job as first written with the full 7,200 s budget was stopped at
   3,480 s once the cause was found.
+* The same job on the routed netlist (``final.v``) ended undecided: 15,205
+  registers without a partner, the search's share spent after 1,277 s of a
+  1,800 s budget and after 2,361 s of 3,600 s. The proof therefore stands on
+  the placed netlist, and sign-off's ``equiv`` proves the routed netlist
+  equal to the synthesized one in full.

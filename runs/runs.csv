@@ -10,3 +10,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 007b,2026-12-22,uncommitted,route,6.4,0.0,-0.5,0,0,8874,55297,three slice registers and 9 lanes; not chosen; flow figures (007-three-slice-registers.rst)
 007,2026-12-22,30b8bc6,sign-off (whole),14.3,0.0,10.5,0,0,8088,49481,three slice registers and 8 lanes; frozen outline; sign-off figures (007-three-slice-registers.rst)
 008,2026-12-22,1c8ec4e,sign-off (whole),14.3,0.0,10.5,0,0,8088,49481,run 007 layout rebuilt from the committed files (same final.def); whole sign-off without record: SIGNOFF PASS (007-three-slice-registers.rst)
+009,2026-12-22,edac898,equivalence,-,-,-,-,-,-,-,placed netlist proved equal to the RTL in 43 s once x in the reference is don't care; earlier jobs undecided (009-equivalence.rst)
+010,2026-12-22,9e548a1,bench and mutants,-,-,-,-,-,-,-,bursts run catches mutant 91; 28 of 30 and 19 of 20 caught; 11 27 105 survive with reasons (010-mutant-survivors.rst)
+011,2026-12-22,9e548a1,sign-off (whole and release),14.3,0.0,10.5,0,0,8088,49481,release 1.0 from a clean checkout: make signoff and signoff --release both SIGNOFF PASS; same final.def as run 007 (011-release.rst)

@@ -1,0 +1,117 @@
+Cloudberry-GEMV hand-off report
+===============================
+
+``gemv`` release 1.0 is one flat ASAP7 hard macro at 893 ps, built from commit ``9e548a1``. Every figure
+below comes from the release run (run 011 in the run table): ``make signoff`` on a clean checkout of that
+commit, which rebuilt the layout, ran the whole sign-off command and the project's own checks, followed by
+``signoff run signoff/gemv.toml --release``. Figures that involve the two SRAM macros rest on their
+typical-only models and are estimates. The views and how to use them are in the integration notes.
+
+Timing
+------
+
+Slack at each corner with 5% OCV (10% on the SRAM arcs), 27 ps setup and 8 ps hold uncertainty, and the
+port budgets counted from the port registers' mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (893 ps)
+     - +14.3
+     - +130.1
+     - +192.2
+   * - hold, ``func``
+     - +24.9
+     - +18.7
+     - +10.5
+   * - setup, ``shift`` (5 ns)
+     - +1,902.7
+     - +2,220.2
+     - +2,397.0
+   * - hold, ``shift``
+     - +24.9
+     - +18.7
+     - +10.5
+
+The worst paths:
+
+* Setup, ``func``, SS: ``rst_n`` to the core clock gate's enable (``u_power.u_gate_core``), +14.3 ps. The
+  gate sits at the clock root, about 250 ps ahead of the mean arrival from which the port budget counts.
+* Setup between registers, ``func``, SS: a lane's staged word to the hub's activation select
+  (``gen_lane[2]`` to ``u_slice.lane_act[69]``), +18.3 ps in the flow's own timing (``make worst-paths``).
+* Hold, both modes, FF: a scan hop from ``gen_lane[1].u_lane.operand_act[14]`` to
+  ``u_slice.slice[2173]``, +10.5 ps. The ten worst hold paths are all direct Q to SI hops between
+  units, set by the skew between gated clock branches.
+* Setup, ``shift``, SS: ``scan_en`` to the input stage's held data, +1,902.7 ps.
+
+Clock insertion delay to the registers is 299.5 ps at SS, 216.8 ps at TT and 171.1 ps at FF, with
+31.4 ps of skew and 33.5 ps of slew at TT. The 352 port registers of ``func`` lie within 15.4 ps (SS),
+12.2 ps (TT) and 9.2 ps (FF) of their mean arrival, against 44.65 ps allowed.
+
+Power, rate and Vt
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release run
+   * - Vt mix (cells)
+     - 0% SLVT, 40.6% LVT, 59.4% RVT
+   * - Total power, sustained workload
+     - 56.2 mW at TT (38.6 mW in the SRAM macros, estimate; clock 4.4 mW, leakage 1.2 mW)
+   * - Idle power ratio
+     - 1.29%: standard cells draw 0.227 mW idle against 17.62 mW in the sustained workload (``workload``
+       run, TT, routed netlist with its extracted parasitics, SRAMs left out)
+   * - Static IR drop
+     - VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV), from the M9 pins, at the workload's power with 1.2 mW for
+       each bank macro and 0.8 mW for the ROB macro
+   * - Cycles per row
+     - 9.94 (``workload``, 8 lanes), 9.94 (``sustained6``, 6 lanes), 11.66 (``tokens3``, tokens of 3 rows,
+       the worst); the other nine bench runs measure function only
+   * - Rows per second at 1.12 GHz
+     - 112.7 million in the sustained runs, 96.1 million at the worst
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release run
+   * - Die
+     - 172.476 x 133.650 um (23,051 um2)
+   * - Core
+     - 168.156 x 129.330 um (21,748 um2), 1.300:1
+   * - Cells
+     - 49,481 standard cells routed (taps and fill aside), 38,143 after synthesis, 9,238 flops
+   * - Macros
+     - 8 fakeram7_256x32 and 1 fakeregfile_64x64, 3,043 um2
+   * - Utilization
+     - 46.0% at the floorplan, 51.7% routed
+
+Not run, estimated or open
+--------------------------
+
+* SRAM timing, power and IR rest on typical-only Liberty views and are estimates. The SRAMs have no layout
+  in the kit, so DRC and LVS take them as LEF black boxes.
+* DRC ran the kit's deck on 51 of the die's 252 windows (sign-off's draw), with 0 violations; 47,995
+  markers in 12 rules that stock blocks also break are not judged. LVS compares connectivity only, since
+  the kit has no device extraction for ASAP7.
+* Antenna rules: the kit has none, so none were checked.
+* The equivalence proof of the placed netlist against the RTL passes with x in the RTL read as don't care
+  and clock gates read as enables. The same job on the routed netlist ended undecided. Sign-off proves
+  the routed netlist equal to the synthesized one in full.
+* Three mutants survive the bench: two keep a clock gate open (11, 105) and one changes the dispatcher's
+  serving order after lane 5 (27). None changes a result, and 105 raises idle power without reaching the
+  limit. The run record for the survivors gives the reasons.
+* Power comes from activity without cell delays, so glitch power is left out.
+* ``signoff/pending`` is empty: no check of the release run is open.

@@ -9,80 +9,92 @@ output. The specification is `doc/interface.rst`, the plan with its floorplan an
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit `9e548a1`. From a clean checkout of that commit, `make signoff` rebuilt the layout
+(the same `final.def` as run 007, sha256 `00b2467b...`), ran the whole sign-off command to SIGNOFF PASS and
+passed the project's own checks, and `signoff run signoff/gemv.toml --release` then passed as well (run 011
+in `runs/`). The hand-off report is `doc/handoff.rst`, and the views and their use are in
+`doc/integration.rst`.
+
+![Placed cells by unit: banks west in mirrored pairs, input stage and dispatcher between them, slices in the hub, lanes and ROB east](doc/gemv_units.png)
+
 ## Targets and results
 
-Figures come from run 007 in `runs/`, on the design of commit `30b8bc6`: the layout from `make layout`,
-the whole sign-off run `signoff run signoff/gemv.toml --record` and the project's own checks
-(`make signoff-checks`) on the routed layout. SRAM timing and power rest on typical-only macro models and
-are estimates.
+Figures come from run 011, the release run on commit `9e548a1`: the layout from `make signoff` on a clean
+checkout, the whole sign-off run in it, and the project's own checks (`make signoff-checks`) on the routed
+layout. SRAM timing and power rest on typical-only macro models and are estimates.
 
-| Item | Target | Measured (run 007) |
+| Item | Target | Measured (run 011) |
 |---|---|---|
 | Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) |
 | Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) |
 | Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above |
-| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 19.7 ps) |
+| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) |
 | Output delay, result stream | 445 ps | met |
 | Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) |
 | Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros |
-| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen |
+| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal |
 | Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) |
 | Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) |
 | Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations |
 | DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) |
 | Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) |
-| Static IR drop | at most 3% per rail | 0.89% (6.2 mV) |
+| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) |
 | SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload |
 | Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) |
 | Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) |
 | Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist |
+| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should |
 | Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches |
-| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 18 of 20 (control) |
+| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) |
 
 ## Status
 
 RTL freeze is declared at commit `3120cda` (three slice registers, `LANES` = 8) with the outline above,
-which `flow/settings.tcl` fixes, `check-layout` holds and sign-off's goals on core and die area check. After
-the freeze, an RTL change needs a reason from a report, a review or a failing test.
+which `flow/settings.tcl` fixes, `check-layout` holds and the locked die-area goal and sign-off's core-area
+goal check. After the freeze, an RTL change needs a reason from a report, a review or a failing test. None
+was made for the release.
 
-Closed: every target in the table. The whole sign-off run `signoff run signoff/gemv.toml` on the layout of
-commit `30b8bc6`, rebuilt from the committed files, ended in SIGNOFF PASS (29 checks passed; frozen, antenna,
-rebuilt, levels and faults not applicable); `runs/007-three-slice-registers.rst` has the excerpts.
-`signoff/pending` is empty.
+Closed: every target in the table. The whole sign-off run in `make signoff` on a clean checkout of
+`9e548a1` ended in SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable), and so did the `--release` run. `runs/011-release.rst` has the excerpts. `signoff/pending` is
+empty.
 
-Open:
-
-* The project's equivalence check of the flow's netlists against the RTL (`make equivalence`) ends undecided
-  on the frozen RTL: six jobs on the synthesized and the placed netlist ended without a proof, most of them
-  when their search ran out of its time budget after about 1,290 s (`tools/README.rst` has the jobs and the log lines). An undecided proof
-  is not a pass, so `make equivalence` fails and `make ci` leaves it out. What stands meanwhile is sign-off's
-  own: `rtl` proves all 66 outputs, the clocks, resets and macro inputs of all registers, and the next state
-  of 8,390 of 9,248 registers equal to the RTL, and covers the other 858 with 64 random runs of 20,000 cycles
-  (0 differences), which is not a full proof; `equiv` proves the routed netlist equal to the synthesized
-  one in full.
+The equivalence check of the placed netlist against the RTL had ended undecided in every job. The cause was
+an x in the RTL reference: the two-bit epoch index can read past the end of the three-entry epoch arrays,
+and the job required the netlist to match every value of that x. With x read as don't care the proof
+settles in under a minute, and `make ci` now runs it with its self-test (`runs/009-equivalence.rst`).
 
 Known weaknesses, listed rather than hidden:
 
-* Four mutants survive the bench; sign-off's proof settled none of them in its time, and the mutated design
-  is flat, so the bench sees only the ports. Three only keep a clock gate open longer: lane 1's gate with its
-  test enable stuck at 1 (mutant 11), lane 0's activity term with the operand-stage valid inverted (91), and
-  the core gate's idle term with its held-beat input stuck at 0, which keeps the core clock running (105).
-  They cost power, not function. The fourth (27) breaks the dispatcher's round-robin after lane 5, so lanes 6
-  and 7 wait longer for service; the result stream does not depend on the serving order (specification,
-  "Where requests meet"), and the bench's progress bounds are too loose to see the extra wait.
+* The equivalence pass reads x in the RTL as don't care and clock gates as enables, and treats registers
+  as free rather than paired. That index 3 is never reached after reset rests on reasoning, not on a proof.
+  The same job on the routed netlist ended undecided (15,205 registers without a partner; the search
+  spent its share after 1,277 s of a 1,800 s budget and after 2,361 s of 3,600 s); sign-off's `equiv` proves the routed netlist equal to the synthesized one in full.
+* Three mutants survive the bench (`runs/010-mutant-survivors.rst`). Two only keep a clock gate open:
+  lane 1's gate with its test enable stuck at 1 (11), and the core gate's idle term with its held-beat
+  input stuck at 0 (105), which triples idle power at gate level but stays far under the 15% limit. No port
+  trace of any bench run changes. The third (27) breaks the dispatcher's round-robin after lane 5. It moves
+  result cycles only while rows wait for the first ACT after a reset, never values or order, and by no
+  more than the specification leaves free, so no stated bound can catch it. Mutant 91, which stalls a lane
+  on its last operand word, is caught by the `bursts` run since this release.
 * The tightest setup path is the raw `rst_n` into the core clock gate's enable (+14.3 ps at SS). The
   gate sits at the clock root, about 250 ps ahead of the mean arrival from which the port budget counts.
+  The ten worst register-to-register setup paths (`make worst-paths`, +18.3 to +27.4 ps) run from the
+  lanes into the hub's activation select and the dispatcher's epoch counts; the ten worst hold paths
+  (+10.6 to +13.5 ps) are scan hops between units, set by the skew between gated branches.
 * Both SRAM models are typical only, so every path and power figure that touches them is an estimate.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench,
-coverage and mutant checks on the RTL, the flow through placement, the early sign-off run on the placed
-DEF, the floorplan and scan check
-(`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks.
+coverage and mutant checks on the RTL, the flow through placement, the equivalence proof of the placed
+netlist against the RTL with its self-test, the early sign-off run on the placed DEF, the floorplan and scan
+check (`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty
-for SS and FF, netlist, SPEF, SDC in `build/handoff/`), runs the whole sign-off command and then the
+for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order in `build/handoff/`), runs the whole sign-off command and then the
 project's own checks on the routed layout. Stages are `make syn floorplan pdn gpl place cts grt route eco
 gds handoff`; each saves its database in `build/pnr/` and reruns only when the content of its inputs
 changes.

@@ -45,8 +45,9 @@ The worst paths:
 * Setup between registers, ``func``, SS: a lane's staged word to the hub's activation select
   (``gen_lane[2]`` to ``u_slice.lane_act[69]``), +18.3 ps in the flow's own timing (``make worst-paths``).
 * Hold, both modes, FF: a scan hop from ``gen_lane[1].u_lane.operand_act[14]`` to
-  ``u_slice.slice[2173]``, +10.5 ps. The ten worst hold paths are all direct Q to SI hops between
-  units, set by the skew between gated clock branches.
+  ``u_slice.slice[2173]``, +10.5 ps. Nine of the ten worst hold paths are direct Q to SI hops, mostly
+  between units and set by the skew between gated clock branches; the tenth is a bank's write data into
+  its SRAM (+11.6 ps).
 * Setup, ``shift``, SS: ``scan_en`` to the input stage's held data, +1,902.7 ps.
 
 Clock insertion delay to the registers is 299.5 ps at SS, 216.8 ps at TT and 171.1 ps at FF, with

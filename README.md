@@ -82,8 +82,9 @@ Known weaknesses, listed rather than hidden:
 * The tightest setup path is the raw `rst_n` into the core clock gate's enable (+14.3 ps at SS). The
   gate sits at the clock root, about 250 ps ahead of the mean arrival from which the port budget counts.
   The ten worst register-to-register setup paths (`make worst-paths`, +18.3 to +27.4 ps) run from the
-  lanes into the hub's activation select and the dispatcher's epoch counts; the ten worst hold paths
-  (+10.6 to +13.5 ps) are scan hops between units, set by the skew between gated branches.
+  lanes into the hub's activation select and the dispatcher's epoch counts, and through two lanes'
+  multipliers. Nine of the ten worst hold paths (+10.6 to +13.5 ps) are scan hops, mostly between units
+  and set by the skew between gated branches, and one is a bank's write data into its SRAM.
 * Both SRAM models are typical only, so every path and power figure that touches them is an estimate.
 
 ## Building and testing

@@ -2,7 +2,8 @@
 set -euo pipefail
 
 syn_dir=$(realpath "$SYN_DIR")
-libs="$SYN_LIBS $MACRO_LIBS"
+# The layout libraries hold every Vt that repair may use; synthesis takes a subset.
+libs="$SLOW_LIBS $MACRO_LIBS"
 
 # Scan outputs are tied low in the RTL and driven by the chains in layout, so
 # both sides are compared without them.

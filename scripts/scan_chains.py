@@ -133,24 +133,26 @@ def trace(graph, chains):
 
 
 def enabled_nets(graph):
-    """Nets that carry scan_en through buffers alone."""
-    enabled = set()
-    stack = ['scan_en']
+    """Nets that carry scan_en through buffers and inverter pairs, with the same polarity."""
+    reached = set()
+    stack = [('scan_en', 0)]
     while stack:
-        net = stack.pop()
-        if net in enabled:
+        net, parity = stack.pop()
+        if (net, parity) in reached:
             continue
-        enabled.add(net)
+        reached.add((net, parity))
         for instance, pin in graph.loads.get(net, []):
             if instance is None:
-                stack.append(pin)
+                stack.append((pin, parity))
             elif BUFFER.match(instance.master):
-                stack.append(graph.output_of(instance)[1])
-    return enabled
+                stack.append((graph.output_of(instance)[1], parity))
+            elif INVERTER.match(instance.master):
+                stack.append((graph.output_of(instance)[1], parity ^ 1))
+    return {net for net, parity in reached if parity == 0}
 
 
 def enable_problems(graph):
-    """Scan flops whose SE is not scan_en through buffers alone."""
+    """Scan flops whose SE is not scan_en through buffers and inverter pairs."""
     enabled = enabled_nets(graph)
     return [flop.name for flop in graph.flops
             if 'SE' in graph.cells[flop.master].pins and graph.pin_net.get((flop.name, 'SE')) not in enabled]

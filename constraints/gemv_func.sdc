@@ -6,7 +6,10 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # CLOCK
-create_clock -name clk -period 893 [get_ports clk]
+# Each speed grade sets its period in ps as CLOCK_PERIOD: make exports it to the flow, and the sign-off
+# configuration of the grade gives it as a mode variable.
+set clock_period $::env(CLOCK_PERIOD)
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$::clock_tree_built} {
@@ -54,8 +57,9 @@ set_output_delay {*}$outside -max 445 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # reset and scan data, south
+set south_budget [expr {0.5 * $clock_period}]
 set south_inputs [get_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -max 446.5 $south_inputs
+set_input_delay {*}$outside -max $south_budget $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 446.5 [get_ports scan_out*]
+set_output_delay {*}$outside -max $south_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

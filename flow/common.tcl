@@ -1,5 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS_FILE)] && $::env(GRADE_SETTINGS_FILE) ne ""} {
+  source $::env(GRADE_SETTINGS_FILE)
+}
 
 set design    $::env(DESIGN_TOP)
 set pnr_dir   $::env(PNR_DIR)

@@ -223,6 +223,10 @@ add_region ingress [list [list $core_left $band_bottom $bank_column_right $band_
 set hub_need  [expr {[area_of u_slice] + [area_of u_xbar] + [area_of gen_bank*.u_arbiter]}]
 set hub_left  $bank_column_right
 set hub_right [snap [expr {$hub_left + $hub_need / ($core_height * $hub_density)}] $site_width]
+if {[info exists hub_right_frozen]} {
+  puts [format "hub: derived east edge %.3f um, frozen %.3f um" $hub_right $hub_right_frozen]
+  set hub_right $hub_right_frozen
+}
 add_region hub [list [list $hub_left $core_bottom $hub_right $core_top]] {u_slice u_xbar gen_bank*.u_arbiter}
 
 set reorder_box [list [expr {$rob_x - $reorder_margin}] [expr {$rob_y - $reorder_margin}] \
@@ -254,12 +258,31 @@ set_io_pin_constraint -pin_names [get_ports {r_*}] \
 set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] \
   -region bottom:[expr {$hub_x - 30}]-[expr {$hub_x + 30}]
 
-set clk_layer [lindex $pin_layers_south 0]
-place_pin -pin_name clk -layer $clk_layer -location [list [snap $hub_x 0.048] 0] -force_to_die_boundary
-
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
-run_hook floorplan_pins
-place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -min_distance 2 -min_distance_in_tracks
+if {[info exists pin_place_file]} {
+  # A grade of the released macro takes its pin shapes as they are, so that the
+  # two abstracts have the same pins.
+  source $flow_dir/$pin_place_file
+  set tech [[ord::get_db] getTech]
+  foreach place $pin_places {
+    lassign $place name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pin_place_file is not a port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+  }
+  if {[llength $pin_places] != [llength [$block getBTerms]]} {
+    error "$pin_place_file places [llength $pin_places] of [llength [$block getBTerms]] ports"
+  }
+} else {
+  set clk_layer [lindex $pin_layers_south 0]
+  place_pin -pin_name clk -layer $clk_layer -location [list [snap $hub_x 0.048] 0] -force_to_die_boundary
+  run_hook floorplan_pins
+  place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -min_distance 2 -min_distance_in_tracks
+}
 
 # RECORD
 set record [open $pnr_dir/1_floorplan.json w]

@@ -93,6 +93,14 @@ puts $summary [format "\ncore %.2f x %.2f um, utilization %.1f%% (cells %.1f um2
 foreach key [lsort [dict keys $counts]] {
   puts $summary [format "  %-16s %7d" $key [dict get $counts $key]]
 }
+set standard 0
+foreach vt {L R SL} {
+  if {[dict exists $counts "vt $vt"]} {
+    incr standard [dict get $counts "vt $vt"]
+  }
+}
+set slvt [expr {[dict exists $counts "vt SL"] ? [dict get $counts "vt SL"] : 0}]
+puts $summary [format "  SLVT share       %6.2f%% of %d standard cells" [expr {100.0 * $slvt / max($standard, 1)}] $standard]
 close $summary
 
 # CONGESTION

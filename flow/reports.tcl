@@ -70,6 +70,14 @@ proc cell_counts {} {
   foreach key [lsort [dict keys $counts]] {
     lappend lines [format "  %-16s %7d" $key [dict get $counts $key]]
   }
+  set standard 0
+  foreach vt {L R SL} {
+    if {[dict exists $counts "vt $vt"]} {
+      incr standard [dict get $counts "vt $vt"]
+    }
+  }
+  set slvt [expr {[dict exists $counts "vt SL"] ? [dict get $counts "vt SL"] : 0}]
+  lappend lines [format "  SLVT share       %6.2f%% of %d standard cells" [expr {100.0 * $slvt / max($standard, 1)}] $standard]
   return [join $lines \n]
 }
 

@@ -2,9 +2,9 @@
 include tools/checks_tools.mk
 
 PYTHON         ?= python3 -B
-CHECKS_DIR     := build/checks
-CHECKS_SYNTH   ?= build/syn/gemv.v
-CHECKS_PLACED  ?= build/pnr/4_place
+CHECKS_DIR     := $(BUILD_DIR)/checks
+CHECKS_SYNTH   ?= $(NETLIST)
+CHECKS_PLACED  ?= $(PNR_DIR)/4_place
 CHECKS_SPEF    ?=
 CHECKS_THREADS ?= 4
 
@@ -36,18 +36,18 @@ xprop-placed:
 
 # IDLE POWER
 idle-power:
-	$(PYTHON) scripts/idle_power.py --netlist $(CHECKS_PLACED).v --def $(CHECKS_PLACED).def \
+	$(PYTHON) scripts/idle_power.py --design $(DESIGN_JSON) --netlist $(CHECKS_PLACED).v --def $(CHECKS_PLACED).def \
 	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --out $(CHECKS_DIR)/power --jobs $(CHECKS_THREADS)
 
 # FAULTY INPUTS
 checks-selftest:
-	$(PYTHON) scripts/checks_selftest.py --simulator "$(XPROP_SIM)" --synth $(CHECKS_SYNTH) \
+	$(PYTHON) scripts/checks_selftest.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --synth $(CHECKS_SYNTH) \
 	    --placed $(CHECKS_PLACED) --power-dir $(CHECKS_DIR)/power --out $(CHECKS_DIR)/selftest
 
 # WORST PATHS
 # Register-to-register setup at SS in func, and hold at FF in both modes, on
 # the routed layout with the flow's parasitics. A report, not a check.
-REPORT_DIR := build/reports
+REPORT_DIR := $(BUILD_DIR)/reports
 PATH_RUNS  := func:SS:setup func:FF:hold shift:FF:hold
 
 .PHONY: worst-paths

@@ -427,3 +427,54 @@ With the core gate closed, idle power is leakage plus the ungated branch (the cl
 ``gemv_power`` and the input stage's gate), a few dozen flops against several thousand. That is well under
 the 15% of full load at the typical corner, where full load is the sustained workload. SLVT leakage counts
 against this, which is one more reason to keep SLVT to the worst paths.
+
+Speed grades
+------------
+
+The macro has two speed grades of the same RTL (frozen at ``3120cda``), outline and pins. ``gemv`` is the
+released grade at 893 ps. ``gemv_fast`` closes at 833 ps (1.2 GHz) and can take the released macro's slot
+at the top level. ``make GRADE=gemv_fast`` builds it in ``build/fast/`` from the same stage scripts, with
+``flow/settings_fast.tcl`` read after the shared settings. The constraints take the period from one
+variable, ``CLOCK_PERIOD``, which make exports to the flow and each grade's sign-off configuration gives as
+a mode variable. The reset and scan budgets are half of it in ``func``, and the stream budgets stay at
+400 ps and 445 ps.
+
+The grade keeps the released floorplan. Its pins are placed from ``flow/pins_gemv.tcl``, which
+``make pin-places`` writes from the released floorplan, and the hub's east edge is frozen at the released
+106.218 um, since the grade's netlist is 0.5% larger and would move it by one site. Macro places, regions
+and channels are those of the released grade, and the two abstracts differ only in their obstructions.
+
+Timed at 833 ps, the released layout misses setup by 41.7 ps (TNS -1,540 ps, run 012), and its ``rst_n`` path into the
+core clock gate by 22.2 ps. The budget of that path is 30 ps shorter and the period 60 ps shorter, and
+the core gate at the clock root sees its clock about 270 ps before the mean arrival from which the budget
+counts. So the grade shortens the tree and lets repair use faster cells:
+
+* Every clock tree buffer is SLVT (1,030 buffers). The tree's insertion delay falls, and with it the lead
+  of the root gate over the mean arrival, which the ``rst_n`` path and the port budgets pay.
+* Timing repair may swap logic and buffers to SLVT where a path needs it, in the lanes' multipliers, the
+  dispatcher's epoch counts, the hub's activation select and the result stream's ``r_ready`` logic first.
+  Synthesis stays on LVT and RVT at the grade's period, so SLVT comes only from repair.
+* Flops and clock gates stay LVT, as in the released grade. Flops are 9,238 of about 49,400 cells, so SLVT
+  flops would take most of the 25% cap, and the scan hops between gated branches already set hold.
+
+The SLVT share counted by each stage's report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Stage
+     - SLVT share
+     - Where
+   * - synthesis
+     - 0%
+     - LVT and RVT only
+   * - placement
+     - 4.52% of 42,923 cells
+     - repair of setup with ideal clocks
+   * - clock tree
+     - 6.60% of 48,003 cells
+     - the tree's 1,030 buffers added
+   * - global route, route
+     - 7.57% of 49,411 cells
+     - 1,030 tree buffers, 1,141 repair buffers, 1,570 logic cells

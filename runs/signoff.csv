@@ -16,3 +16,20 @@ gemv,setup_slack_ns,0.014315
 gemv,synth_cells,38143
 gemv,timed_endpoints,49305
 gemv,wire_length_um,574485
+gemv_fast,bench_cycles_per_row,9.94
+gemv_fast,bench_idle_end_ns,10435
+gemv_fast,bench_idle_start_ns,8769
+gemv_fast,bench_load_end_ns,8694
+gemv_fast,bench_load_start_ns,603
+gemv_fast,cell_area_um2,8005.83
+gemv_fast,core_area_um2,21747.6
+gemv_fast,die_area_um2,23051.4
+gemv_fast,excepted_endpoints,0
+gemv_fast,exceptions,1
+gemv_fast,hold_slack_ns,0.012636
+gemv_fast,period_ns,0.833
+gemv_fast,power_mw,60.1109
+gemv_fast,setup_slack_ns,0.029421
+gemv_fast,synth_cells,38562
+gemv_fast,timed_endpoints,49305
+gemv_fast,wire_length_um,571872

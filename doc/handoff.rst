@@ -5,7 +5,8 @@ Cloudberry-GEMV hand-off report
 below comes from the release run (run 011 in the run table): ``make signoff`` on a clean checkout of that
 commit, which rebuilt the layout, ran the whole sign-off command and the project's own checks, followed by
 ``signoff run signoff/gemv.toml --release``. Figures that involve the two SRAM macros rest on their
-typical-only models and are estimates. The views and how to use them are in the integration notes.
+typical-only models and are estimates. The views and how to use them are in the integration notes. The
+1.2 GHz grade, ``gemv_fast``, has a section of its own below, with the same figures from its runs.
 
 Timing
 ------
@@ -98,6 +99,77 @@ Area
      - 8 fakeram7_256x32 and 1 fakeregfile_64x64, 3,043 um2
    * - Utilization
      - 46.0% at the floorplan, 51.7% routed
+
+1.2 GHz grade
+-------------
+
+``gemv_fast`` is the same RTL, outline and pins closed at 833 ps. Its figures come from run 012: the layout
+of ``make layout GRADE=gemv_fast`` (``final.def`` sha256 ``8bbafb87...``), its whole sign-off run, which
+ended in SIGNOFF PASS, and ``make signoff-checks GRADE=gemv_fast``. The release 1.1 run repeats them from a
+clean checkout (run 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (833 ps)
+     - +29.4
+     - +136.9
+     - +186.4
+   * - hold, ``func``
+     - +32.3
+     - +21.4
+     - +12.6
+   * - setup, ``shift`` (5 ns)
+     - +2,052.7
+     - +2,340.8
+     - +2,503.0
+   * - hold, ``shift``
+     - +32.3
+     - +21.4
+     - +12.6
+
+* Setup, ``func``, SS: a lane's multiplier (``gen_lane[5]``, ``operand_act[1]`` to ``product[14]``),
+  +29.4 ps, then ``r_ready`` into the ROB's output register and credit count, +33.7 ps. The ``rst_n`` path
+  into the core clock gate, the released grade's worst, has +43.4 ps in the flow's timing.
+* Hold, both modes, FF: ``gen_lane[2].u_lane.hold_row[13]`` to ``gen_lane[3].u_lane.accumulator[22]``,
+  +12.6 ps, and register hops in the slices and the dispatcher within 0.6 ps of it.
+* Setup, ``shift``, SS: ``scan_en`` to lane 0's clock gate, +2,052.7 ps.
+
+Clock insertion delay to the registers is 260.2 ps at SS, 193.0 ps at TT and 157.0 ps at FF, with 32.3 ps
+of skew and 32.7 ps of slew at TT. The 351 port registers of ``func`` lie within 16.8 ps (SS), 14.2 ps
+(TT) and 15.6 ps (FF) of their mean arrival, against 41.65 ps allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run 012
+   * - Vt mix (cells)
+     - 7.57% SLVT (1,030 clock tree buffers, 1,141 repair buffers, 1,570 logic cells), the rest LVT and RVT
+   * - Total power, sustained workload
+     - 60.1 mW at TT (41.4 mW in the SRAM macros, estimate; clock 4.5 mW, leakage 1.3 mW)
+   * - Idle power ratio
+     - 1.75%: standard cells draw 0.328 mW idle against 18.68 mW in the sustained workload (TT, routed
+       netlist with its extracted parasitics, SRAMs left out)
+   * - Static IR drop
+     - VDD 0.95% (6.7 mV), VSS 0.93% (6.5 mV), with 1.29 mW for each bank macro and 0.86 mW for the ROB
+       macro
+   * - Cycles per row
+     - 9.94 (``workload`` and ``sustained6``), 11.66 (``tokens3``, the worst), as at 893 ps
+   * - Rows per second at 1.2 GHz
+     - 120.8 million in the sustained runs, 102.9 million at the worst
+   * - Cells
+     - 49,411 routed (taps and fill aside), 38,562 after synthesis, 9,238 flops; 51.3% utilization routed
+   * - Scan
+     - 8 chains of 1,153 to 1,156 flops; the shift simulation passes through every chain
+   * - Equivalence
+     - placed netlist proved equal to the RTL with the released job
 
 Not run, estimated or open
 --------------------------

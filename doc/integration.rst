@@ -169,6 +169,48 @@ The chains of the release layout:
      - 1,155
      - inverted
 
+Speed grades
+------------
+
+The macro comes in two grades of one RTL, outline and pin set: ``gemv`` at 893 ps (release 1.0) and
+``gemv_fast`` at 833 ps (1.2 GHz, from release 1.1). Both abstracts name the cell ``gemv`` with the same
+ports, so either one fits the same slot, instance and wiring. ``make handoff GRADE=gemv_fast`` writes the
+grade's views into ``build/fast/handoff/`` under the grade's name (``gemv_fast.lef``, ``gemv_fast.gds``,
+``gemv_fast_SS.lib``, ``gemv_fast_FF.lib``, ``gemv_fast.v``, the SPEF, ``gemv_fast_func.sdc``,
+``gemv_fast_shift.sdc`` and ``gemv_fast_scan_chains.txt``).
+
+To swap one grade for the other, the top level changes:
+
+* the view files of the macro: LEF, GDS, both Liberty views, netlist and SPEF. A library can hold one of
+  the two, since both define ``gemv``;
+* the clock period, 833 ps for ``gemv_fast``, and with it the ``rst_n`` and ``scan_in``/``scan_out``
+  budgets, which are half the period (416.5 ps). The stream budgets stay 400 ps and 445 ps;
+* the clock balance at the neighbours, since the grade's insertion delay to its registers is shorter
+  (260.2 ps at SS against 299.5 ps). The Liberty views carry it;
+* the SRAM power that the top's IR analysis assumes inside the macro, 1.29 mW a bank and 0.86 mW for the
+  ROB macro at 1.2 GHz;
+* the scan chain order, which comes from each grade's own stitching (chains of 1,153 to 1,156 flops in
+  ``gemv_fast``).
+
+Placement, pins, power straps and the routing over the macro stay as they are. ``scripts/compare_lef.py``
+compares the two abstracts, which differ only in their obstructions:
+
+::
+
+   $ python3 scripts/compare_lef.py build/handoff/gemv.lef build/fast/handoff/gemv_fast.lef
+   macro gemv, size 172.476 BY 133.65; 219 pins compared
+     obstruction LVTN    10014 against   9209 rectangles, differs
+     obstruction M1         17 against     17 rectangles
+     obstruction M2        355 against    343 rectangles, differs
+     ...
+     obstruction M8         24 against     24 rectangles
+     obstruction M9         11 against     11 rectangles
+     obstruction SLVTN       0 against   3077 rectangles, differs
+   compare_lef PASS: outline and pins equal; obstructions differ on 12 of 15 layers
+
+The obstructions that differ are the cells' implant layers and the signal wires on M2 to M7. Outline, pin
+names, directions, layers and shapes, including ``VDD`` and ``VSS``, are equal.
+
 Sign-off status
 ---------------
 

@@ -13,3 +13,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 009,2026-12-22,edac898,equivalence,-,-,-,-,-,-,-,placed netlist proved equal to the RTL in 43 s once x in the reference is don't care; earlier jobs undecided (009-equivalence.rst)
 010,2026-12-22,9e548a1,bench and mutants,-,-,-,-,-,-,-,bursts run catches mutant 91; 28 of 30 and 19 of 20 caught; 11 27 105 survive with reasons (010-mutant-survivors.rst)
 011,2026-12-22,9e548a1,sign-off (whole and release),14.3,0.0,10.5,0,0,8088,49481,release 1.0 from a clean checkout: make signoff and signoff --release both SIGNOFF PASS; same final.def as run 007 (011-release.rst)
+012a,2026-12-23,uncommitted,sign-off (whole),26.1,0.0,11.9,0,0,8026,49460,1.2 GHz grade; pins placed afresh moved 214 of 219 pins; 28 passed and record missing (012-speed-grade.rst)
+012,2026-12-23,8f713e7,sign-off (whole),29.4,0.0,12.6,0,0,8006,49411,1.2 GHz grade with the released pins and hub edge; SIGNOFF PASS at 833 ps with record; SLVT 7.57% (012-speed-grade.rst)

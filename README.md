@@ -6,6 +6,8 @@ predicted-active weight rows on one 128-bit valid/ready input, stages each row i
 computes it on one of eight 4-way INT8 dot-product lanes with an exact INT32 accumulator, and releases
 `{tag, row index, INT32 partial}` results in arrival order through a 64x64 reorder buffer on a 64-bit
 output. The specification is `doc/interface.rst`, the plan with its floorplan and clocking `doc/plan.rst`.
+A second speed grade, `gemv_fast`, closes the same RTL, outline and pins at 1.2 GHz (833 ps) as a drop-in
+for the same slot.
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
 
@@ -19,35 +21,50 @@ in `runs/`). The hand-off report is `doc/handoff.rst`, and the views and their u
 
 ![Placed cells by unit: banks west in mirrored pairs, input stage and dispatcher between them, slices in the hub, lanes and ROB east](doc/gemv_units.png)
 
+## Speed grade gemv_fast
+
+`make GRADE=gemv_fast ...` builds the 1.2 GHz grade in `build/fast/` from the same stage scripts, with
+`flow/settings_fast.tcl` read after the shared settings and `signoff/gemv_fast.toml` as its sign-off
+configuration. It keeps the released pins and inner floorplan, builds its clock tree of SLVT buffers and
+lets timing repair use SLVT where a path needs it (7.57% of cells). Its whole sign-off run ended in SIGNOFF
+PASS at 833 ps (run 012 on commit `8f713e7`), and its abstract differs from the released one only in its
+obstructions. `doc/plan.rst` gives the Vt policy, `doc/integration.rst` what the top level changes to swap
+the grades, and `doc/handoff.rst` the grade's figures.
+
+![Placed cells of gemv_fast by unit, in the released floorplan](doc/gemv_fast_units.png)
+
 ## Targets and results
 
-Figures come from run 011, the release run on commit `9e548a1`: the layout from `make signoff` on a clean
-checkout, the whole sign-off run in it, and the project's own checks (`make signoff-checks`) on the routed
-layout. SRAM timing and power rest on typical-only macro models and are estimates.
+Figures of `gemv` come from run 011, the release run on commit `9e548a1`: the layout from `make signoff` on
+a clean checkout, the whole sign-off run in it, and the project's own checks (`make signoff-checks`) on the
+routed layout. Figures of `gemv_fast` come from run 012 on commit `8f713e7` (the same steps with
+`GRADE=gemv_fast`). The grade's limits are the specification's for 1.2 GHz: 833 ps, the reset and scan
+budgets at half of it, and the SRAM power for IR scaled with frequency. SRAM timing and power rest on
+typical-only macro models and are estimates.
 
-| Item | Target | Measured (run 011) |
-|---|---|---|
-| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) |
-| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) |
-| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above |
-| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) |
-| Output delay, result stream | 445 ps | met |
-| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) |
-| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros |
-| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal |
-| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) |
-| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) |
-| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations |
-| DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) |
-| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) |
-| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) |
-| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload |
-| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) |
-| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) |
-| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist |
-| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should |
-| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches |
-| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) |
+| Item | Target | Measured (run 011) | gemv_fast at 833 ps (run 012) |
+|---|---|---|---|
+| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) | setup +29.4 ps at SS, +136.9 ps at TT, +186.4 ps at FF |
+| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) | +12.6 ps at FF, +32.3 ps at SS |
+| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above | setup +2,052.7 ps at SS |
+| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) | met (port skew 16.8 ps) |
+| Output delay, result stream | 445 ps | met | met |
+| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) | 9.94 cycles a row (120.8 million rows/s), 11.66 with `tokens3` |
+| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros | 49,411 routed cells, 9 macros |
+| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal | the same outline and pins (`compare_lef.py`) |
+| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) | 46.2% at the floorplan (51.3% routed) |
+| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) | met (`check-layout`) |
+| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations | met, 0 router violations |
+| DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,008 nets open |
+| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) | 7.57% SLVT (`vt-mix`) |
+| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) | VDD 0.95%, VSS 0.93% |
+| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload | 1.29 mW a bank, 0.86 mW the ROB; 60.1 mW in all |
+| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) | 1.75% at TT (0.328 mW against 18.68 mW) |
+| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) | 8 chains of 1,153 to 1,156 flops; shift simulation passes |
+| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist | `xprop` passes on the routed netlist |
+| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should | placed netlist proved equal to the RTL |
+| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches | 100% (same RTL and bench, at 833 ps) |
+| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) | 28 of 30 and 19 of 20 |
 
 ## Status
 
@@ -58,8 +75,9 @@ was made for the release.
 
 Closed: every target in the table. The whole sign-off run in `make signoff` on a clean checkout of
 `9e548a1` ended in SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable), and so did the `--release` run. `runs/011-release.rst` has the excerpts. `signoff/pending` is
-empty.
+applicable), and so did the `--release` run. `runs/011-release.rst` has the excerpts. For `gemv_fast`, the whole
+sign-off run on the layout of commit `8f713e7` ended in SIGNOFF PASS at 833 ps (28 checks passed, run 012).
+`signoff/pending` is empty.
 
 The equivalence check of the placed netlist against the RTL had ended undecided in every job. The cause was
 an x in the RTL reference: the two-bit epoch index can read past the end of the three-entry epoch arrays,
@@ -86,15 +104,23 @@ Known weaknesses, listed rather than hidden:
   multipliers. Nine of the ten worst hold paths (+10.6 to +13.5 ps) are scan hops, mostly between units
   and set by the skew between gated branches, and one is a bank's write data into its SRAM.
 * Both SRAM models are typical only, so every path and power figure that touches them is an estimate.
+* `gemv_fast`: the equivalence job was run on its placed netlist only, not on its routed one, which ended
+  undecided for the released grade. Its SLVT clock tree and repair cells raise idle power from 1.29% to
+  1.75% of full load, under the 15% limit. Its worst setup paths are a lane's multiplier (+29.4 ps) and
+  `r_ready` into the ROB (+33.7 ps), and its worst hold paths (+12.6 ps at FF) are register hops between
+  lanes, slices and dispatcher entries.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on the RTL, the flow through placement, the equivalence proof of the placed
 netlist against the RTL with its self-test, the early sign-off run on the placed DEF, the floorplan and scan
-check (`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks.
+check (`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks. For
+`gemv_fast` it then runs the bench at 833 ps, the flow through placement with `check-layout`, the proof of
+its placed netlist, its early sign-off run and its Vt count (`make ci-grade GRADE=gemv_fast`).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty
+`make signoff` (and `make signoff GRADE=gemv_fast` for the 1.2 GHz grade, in `build/fast/`) rebuilds
+everything from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty
 for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order in `build/handoff/`), runs the whole sign-off command and then the
 project's own checks on the routed layout. Stages are `make syn floorplan pdn gpl place cts grt route eco
 gds handoff`; each saves its database in `build/pnr/` and reruns only when the content of its inputs
@@ -113,9 +139,9 @@ runs each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place fro
 | `macros/` | behavioural models of the two SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | layout scripts, one a stage |
+| `flow/` | layout scripts, one a stage; shared settings and those of the 1.2 GHz grade |
 | `tools/` | tool bindings, synthesis script and versions |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration of each grade, locked limits, pending list |
 | `doc/` | specification, plan, design review, integration notes |
 | `runs/` | run table and run records |

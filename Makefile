@@ -115,6 +115,16 @@ pin-places:
 	$(MAKE) floorplan GRADE=gemv
 	python3 scripts/pin_places.py --def build/pnr/1_floorplan.def --output flow/pins_gemv.tcl
 
+# The committed list must equal one written afresh from the released floorplan.
+.PHONY: pin-places-check
+pin-places-check:
+	$(MAKE) floorplan GRADE=gemv
+	@mkdir -p build/checks
+	python3 scripts/pin_places.py --def build/pnr/1_floorplan.def --output build/checks/pins_gemv.tcl
+	@cmp flow/pins_gemv.tcl build/checks/pins_gemv.tcl || \
+	  { echo "pin-places-check FAIL: flow/pins_gemv.tcl differs from the released floorplan's pins"; exit 1; }
+	@echo "pin-places-check PASS: flow/pins_gemv.tcl equals the released floorplan's pins"
+
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or settings changes:
 # each stamp is rewritten on every call but keeps its date while its sums stay.
@@ -283,8 +293,8 @@ SIGNOFF_JOBS   ?= 4
 # Landing checks: function on the RTL, the flow through placement with the proof
 # of the placed netlist against the RTL and its self-test, the early sign-off run
 # on the placed DEF, and the floorplan, scan and threshold-voltage targets. The
-# 1.2 GHz grade repeats the flow, the proof, the early run and the Vt count, and
-# runs the bench at its period.
+# 1.2 GHz grade runs the bench at its period, checks its copy of the released
+# pins, and repeats the flow, the proof, the early run and the Vt count.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
 	$(MAKE) place check-layout LAYOUT_STAGE=4_place
@@ -296,6 +306,7 @@ ci:
 
 ci-grade:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
+	$(MAKE) pin-places-check
 	$(MAKE) place check-layout LAYOUT_STAGE=4_place
 	$(MAKE) equivalence EQ_STAGE=4_place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 Rows 1 to 18 come from that first review, and rows 19 to 21 from a second review of the fixed plan. Rows 22
 to 29 come from a review of the plan as changed for 10 lanes, rows 30 to 32 from faults that the bench, the
 gate-level simulation and the scan shift simulation found in the design, and rows 33 to 36 from a review of
-the change to three slice registers. Each fix
+the change to three slice registers. Rows 37 to 41 come from a review of the plan as changed for the
+1.2 GHz grade. Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -253,3 +254,38 @@ with ``+seed=N``.
      - minor
      - The epoch travels down the read pipeline with the word index.
      - ``tokens3``, ``corners`` (one lane running rows of consecutive tokens back to back)
+   * - 37
+     - The grade's tree is shorter, so with the released arrival at ``clk`` its port registers clock about
+       40 ps earlier than the released macro's. A top balanced to the released views would lose that much
+       of the 400 ps weight budget and of the result stream's hold at the neighbours.
+     - serious
+     - The grade is a drop-in for placement and wiring, not for clock balance. The integration notes give
+       each grade's insertion delay, and the top balances its neighbours to the grade's Liberty views.
+     - run 012 (insertion delay 260.2 ps at SS against 299.5 ps), integration notes (speed grades)
+   * - 38
+     - Every tree buffer is SLVT, and the buffers behind the closed core gate still leak, so the idle
+       ratio rises while full load rises only with the frequency.
+     - serious
+     - The ratio is measured on the grade's routed netlist in ``make signoff GRADE=gemv_fast``, with the
+       scan shift, four-state and bench checks of the grade.
+     - run 012 (1.75% of full load, limit 15%)
+   * - 39
+     - The plan gave the ``rst_n`` loss at 833 ps without its arithmetic and no derived budgets for the
+       grade.
+     - minor
+     - The plan derives the stream budgets (406 ps and 361 ps), the logic budget (about 720 ps) and the
+       30 ps net loss of the ``rst_n`` path.
+     - run 012 (``rst_n`` path -22.2 ps on the released layout, +43.4 ps on the grade)
+   * - 40
+     - The grade's pins come from a committed list of coordinates, which goes stale if the released
+       floorplan moves, and the two abstracts differ in their obstructions.
+     - minor
+     - ``make ci`` writes the list again from the released floorplan and fails if it differs from the
+       committed one. The top routes no signal over the macro on M1 to M7, so the obstructions on those
+       layers do not matter to it, and ``compare_lef.py`` shows the outline and pins equal.
+     - ``make ci`` (``pin-places-check``), run 012 (``compare_lef PASS``)
+   * - 41
+     - The plan still named only the released SRAM power for IR.
+     - minor
+     - The plan states the grade's 1.29 mW a bank and 0.86 mW for the ROB macro, from the grade's limits.
+     - run 012 (IR 0.95% VDD, 0.93% VSS)

@@ -444,10 +444,13 @@ The grade keeps the released floorplan. Its pins are placed from ``flow/pins_gem
 106.218 um, since the grade's netlist is 0.5% larger and would move it by one site. Macro places, regions
 and channels are those of the released grade, and the two abstracts differ only in their obstructions.
 
-Timed at 833 ps, the released layout misses setup by 41.7 ps (TNS -1,540 ps, run 012), and its ``rst_n`` path into the
-core clock gate by 22.2 ps. The budget of that path is 30 ps shorter and the period 60 ps shorter, and
-the core gate at the clock root sees its clock about 270 ps before the mean arrival from which the budget
-counts. So the grade shortens the tree and lets repair use faster cells:
+At 833 ps the streams leave 833 - 400 - 27 = 406 ps and 833 - 445 - 27 = 361 ps inside the macro, and
+about (833 - 27 - 20 - 30) / 1.05 = 720 ps of nominal logic and wire remain for a register-to-register path.
+Timed at the new period, the released layout misses setup by 41.7 ps (TNS -1,540 ps, run 012), and its
+``rst_n`` path into the core clock gate by 22.2 ps. That path's launch moves 30 ps earlier with the
+budget and its capture 60 ps earlier with the period, so it loses 30 ps net, from +7.8 ps in the same
+timing at 893 ps (+14.3 ps at sign-off). The core gate at the clock root sees its clock about 270 ps before the mean arrival
+from which the budget counts. So the grade shortens the tree and lets repair use faster cells:
 
 * Every clock tree buffer is SLVT (1,030 buffers). The tree's insertion delay falls, and with it the lead
   of the root gate over the mean arrival, which the ``rst_n`` path and the port budgets pay.
@@ -478,3 +481,13 @@ The SLVT share counted by each stage's report:
    * - global route, route
      - 7.57% of 49,411 cells
      - 1,030 tree buffers, 1,141 repair buffers, 1,570 logic cells
+
+SLVT leaks several times more than LVT, and the tree's buffers behind the core gate still leak while it is
+closed. Full load rises only with the frequency, so the idle ratio rises, from 1.29% to 1.75% of full load
+in run 012, far under the 15% limit. The grade's IR analysis takes the SRAM power scaled with frequency,
+1.29 mW a bank and 0.86 mW for the ROB macro (11.2 mW in all), on the same grid, and drops 0.95% (run
+012).
+
+The grade's port registers see their clock earlier than the released macro's (260.2 ps insertion delay at
+SS against 299.5 ps), so the top level balances its neighbours to the grade's own Liberty views. The
+integration notes list the rest of what a swap changes.

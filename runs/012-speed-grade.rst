@@ -24,6 +24,13 @@ the gate sees its clock at the root:
    -53.7  801.5   library setup time
          -22.2   slack (VIOLATED)
 
+The same script gives +7.8 ps for this path at 893 ps (sign-off: +14.3 ps,
+run 011). It reads the constraints before the parasitics, so its reference
+register for the mean arrival differs a little from sign-off's, and the
+figures of this record compare layouts, not against sign-off. The loss of
+30 ps is the budget's 30 ps shift of the launch against the period's 60 ps
+shift of the capture.
+
 The grade's settings (``flow/settings_fast.tcl``) build the clock tree of
 SLVT buffers and let timing repair swap logic and buffers to SLVT, with flops
 and clock gates kept LVT. Synthesis runs on LVT and RVT at 833 ps. Nothing
@@ -73,7 +80,10 @@ abstracts compare equal but for their obstructions:
    compare_lef PASS: outline and pins equal; obstructions differ on 12 of 15 layers
 
 The check was seen to fail on a copy of the released LEF with ``clk`` moved
-by 1 um (``DIFFERS pin clk differs``).
+by 1 um (``DIFFERS pin clk differs``). ``make pin-places-check``, which
+``make ci`` runs, writes the list again from the released floorplan and
+compares it with the committed one; with ``clk`` moved by 10 nm in the
+committed list it fails (``pin-places-check FAIL``).
 
 The layout was built twice, in two folders, with the same ``final.def``
 (sha256 ``8bbafb87...``). Flow timing by stage, SS setup and FF hold:

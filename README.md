@@ -116,7 +116,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 coverage and mutant checks on the RTL, the flow through placement, the equivalence proof of the placed
 netlist against the RTL with its self-test, the early sign-off run on the placed DEF, the floorplan and scan
 check (`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks. For
-`gemv_fast` it then runs the bench at 833 ps, the flow through placement with `check-layout`, the proof of
+`gemv_fast` it then runs the bench at 833 ps, checks that the committed copy of the released pins is
+current (`pin-places-check`), and runs the flow through placement with `check-layout`, the proof of
 its placed netlist, its early sign-off run and its Vt count (`make ci-grade GRADE=gemv_fast`).
 
 `make signoff` (and `make signoff GRADE=gemv_fast` for the 1.2 GHz grade, in `build/fast/`) rebuilds

@@ -105,8 +105,9 @@ Area
 
 ``gemv_fast`` is the same RTL, outline and pins closed at 833 ps. Its figures come from run 012: the layout
 of ``make layout GRADE=gemv_fast`` (``final.def`` sha256 ``8bbafb87...``), its whole sign-off run, which
-ended in SIGNOFF PASS, and ``make signoff-checks GRADE=gemv_fast``. The release 1.1 run repeats them from a
-clean checkout (run 013).
+ended in SIGNOFF PASS, and ``make signoff-checks GRADE=gemv_fast``. Release 1.1 (commit ``0a46e5a``, run
+013) rebuilt the same layout from a clean checkout, and its whole sign-off run, its own checks and
+``signoff run signoff/gemv_fast.toml --release`` ended in SIGNOFF PASS with the same figures.
 
 .. list-table::
    :header-rows: 1

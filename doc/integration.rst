@@ -192,6 +192,31 @@ To swap one grade for the other, the top level changes:
 * the scan chain order, which comes from each grade's own stitching (chains of 1,153 to 1,156 flops in
   ``gemv_fast``).
 
+The chains of ``gemv_fast`` (run 013):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Length
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,154
+     - same polarity
+   * - 1, 2
+     - 1,155
+     - inverted
+   * - 3
+     - 1,156
+     - same polarity
+   * - 4, 6, 7
+     - 1,155
+     - inverted
+   * - 5
+     - 1,153
+     - inverted
+
 Placement, pins, power straps and the routing over the macro stay as they are. ``scripts/compare_lef.py``
 compares the two abstracts, which differ only in their obstructions:
 
@@ -216,5 +241,7 @@ Sign-off status
 
 The views of release 1.0 come from commit ``9e548a1``, built by ``make signoff`` on a clean checkout, whose
 whole sign-off run and ``--release`` run both ended in SIGNOFF PASS (run 011 in the run table). The
-hand-off report gives the figures. Every figure that involves the SRAM macros rests on their typical-only
-models and is an estimate. The sign-off pending list is empty.
+hand-off report gives the figures. The views of ``gemv_fast`` come from release 1.1, commit ``0a46e5a``,
+built by ``make signoff GRADE=gemv_fast`` on a clean checkout, whose whole sign-off run and ``--release``
+run both ended in SIGNOFF PASS at 833 ps (run 013). Every figure that involves the SRAM macros rests on
+their typical-only models and is an estimate. The sign-off pending list is empty.

@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 011,2026-12-22,9e548a1,sign-off (whole and release),14.3,0.0,10.5,0,0,8088,49481,release 1.0 from a clean checkout: make signoff and signoff --release both SIGNOFF PASS; same final.def as run 007 (011-release.rst)
 012a,2026-12-23,uncommitted,sign-off (whole),26.1,0.0,11.9,0,0,8026,49460,1.2 GHz grade; pins placed afresh moved 214 of 219 pins; 28 passed and record missing (012-speed-grade.rst)
 012,2026-12-23,8f713e7,sign-off (whole),29.4,0.0,12.6,0,0,8006,49411,1.2 GHz grade with the released pins and hub edge; SIGNOFF PASS at 833 ps with record; SLVT 7.57% (012-speed-grade.rst)
+013,2026-12-23,0a46e5a,sign-off (whole and release),29.4,0.0,12.6,0,0,8006,49411,release 1.1 from a clean checkout: make signoff for both grades SIGNOFF PASS (gemv as run 011) and gemv_fast --release SIGNOFF PASS (013-release-1.1.rst)

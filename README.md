@@ -11,6 +11,15 @@ for the same slot.
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
 
+## Release 1.1
+
+Release 1.1 is commit `0a46e5a` (tag `release-1.1`). It adds the 1.2 GHz grade `gemv_fast` and changes no
+RTL. From a clean checkout of that commit, `make signoff` rebuilt `gemv` to the same `final.def` as run 011
+and ended in SIGNOFF PASS with the same figures, `make signoff GRADE=gemv_fast` rebuilt the grade to the
+same `final.def` as run 012 and ended in SIGNOFF PASS at 833 ps, the project's own checks passed for both,
+and `signoff run signoff/gemv_fast.toml --release` then passed as well (run 013). Later commits change
+documents, the tool notes and a CI check only.
+
 ## Release 1.0
 
 Release 1.0 is commit `9e548a1`. From a clean checkout of that commit, `make signoff` rebuilt the layout
@@ -27,7 +36,7 @@ in `runs/`). The hand-off report is `doc/handoff.rst`, and the views and their u
 `flow/settings_fast.tcl` read after the shared settings and `signoff/gemv_fast.toml` as its sign-off
 configuration. It keeps the released pins and inner floorplan, builds its clock tree of SLVT buffers and
 lets timing repair use SLVT where a path needs it (7.57% of cells). Its whole sign-off run ended in SIGNOFF
-PASS at 833 ps (run 012 on commit `8f713e7`), and its abstract differs from the released one only in its
+PASS at 833 ps (run 012 on commit `8f713e7`, repeated from a clean checkout in run 013), and its abstract differs from the released one only in its
 obstructions. `doc/plan.rst` gives the Vt policy, `doc/integration.rst` what the top level changes to swap
 the grades, and `doc/handoff.rst` the grade's figures.
 
@@ -38,7 +47,8 @@ the grades, and `doc/handoff.rst` the grade's figures.
 Figures of `gemv` come from run 011, the release run on commit `9e548a1`: the layout from `make signoff` on
 a clean checkout, the whole sign-off run in it, and the project's own checks (`make signoff-checks`) on the
 routed layout. Figures of `gemv_fast` come from run 012 on commit `8f713e7` (the same steps with
-`GRADE=gemv_fast`). The grade's limits are the specification's for 1.2 GHz: 833 ps, the reset and scan
+`GRADE=gemv_fast`), and run 013 (release 1.1) repeated both grades from a clean checkout with the same
+layouts and figures. The grade's limits are the specification's for 1.2 GHz: 833 ps, the reset and scan
 budgets at half of it, and the SRAM power for IR scaled with frequency. SRAM timing and power rest on
 typical-only macro models and are estimates.
 
@@ -76,7 +86,9 @@ was made for the release.
 Closed: every target in the table. The whole sign-off run in `make signoff` on a clean checkout of
 `9e548a1` ended in SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
 applicable), and so did the `--release` run. `runs/011-release.rst` has the excerpts. For `gemv_fast`, the whole
-sign-off run on the layout of commit `8f713e7` ended in SIGNOFF PASS at 833 ps (28 checks passed, run 012).
+sign-off run on the layout of commit `8f713e7` ended in SIGNOFF PASS at 833 ps (28 checks passed, run 012),
+and from a clean checkout of `0a46e5a` both grades' whole runs and the grade's `--release` run ended in
+SIGNOFF PASS (29 checks passed each, run 013).
 `signoff/pending` is empty.
 
 The equivalence check of the placed netlist against the RTL had ended undecided in every job. The cause was

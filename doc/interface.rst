@@ -122,9 +122,13 @@ A ROW gives exactly one result. Results leave in the order in which the ROW head
    * - 63:48
      - tag
      - result tag in force when the ROW header was accepted (see Configuration)
-   * - 47:46
+   * - 47
      - zero
-     - ``2'b00``
+     - ``1'b0``
+   * - 46
+     - parity
+     - ECO 1: the even parity of the other 63 bits (tag, bit 47, row and sum), so that every word holds
+       an even number of ones. Released builds without ECO 1: ``1'b0`` (see Builds and bit 46)
    * - 45:32
      - row
      - row index from the ROW header
@@ -160,6 +164,44 @@ The output port in every cycle, outside reset:
    * - no result offered, none transferred since the last reset
      - 0
      - 0
+
+Builds and bit 46
+-----------------
+
+Bit 46 of ``r_data`` lets the receiver detect a fault on the result wires. With ECO 1 it is set so that
+the 64 bits of ``r_data`` hold an even number of ones in every row of the table above, that is in every
+cycle after edge E1+12 of a reset until the next E0. Its value is
+
+.. math::
+
+   r\_data[46] = r\_data[63] \oplus \dots \oplus r\_data[47] \oplus r\_data[45] \oplus \dots \oplus r\_data[0]
+
+so that the XOR of all 64 bits is 0. Bit 46 belongs to its result like every other bit: it is stable with
+the word until the transfer and held with the last transferred word. The value 0 after a reset has no
+ones and keeps the rule. In the cycles after edges E0 to E1+11 ``r_data`` is not specified (see Reset).
+Nothing else changes with ECO 1: the pins, the budgets, the other fields and the progress bounds are
+those of the released builds.
+
+The parity covers the path from the ROB's read port to the receiver's flops. It shows any odd number of
+flipped bits in a word. It does not show an even number, a word that is lost, repeated or out of order,
+or a fault ahead of the ROB's read port, since the parity is formed from the word as it is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Build
+     - ``r_data[46]``
+   * - ``gemv`` release 1.0 and 1.1 (1.12 GHz)
+     - 0, as bit 47
+   * - ``gemv_fast`` release 1.1 (1.2 GHz)
+     - 0, as bit 47
+   * - ``gemv`` with ECO 1 (1.12 GHz, release 1.2)
+     - even parity of the other 63 bits
+
+A receiver that checks parity counts the ones in each word it takes, and in the word held while
+``r_valid`` is 0; an odd count is a fault on the way. A receiver of a build without ECO 1 sees bit 46
+at 0 and, where it does not check parity, reads every build alike.
 
 Activation used by a row
 ------------------------

@@ -491,3 +491,68 @@ in run 012, far under the 15% limit. The grade's IR analysis takes the SRAM powe
 The grade's port registers see their clock earlier than the released macro's (260.2 ps insertion delay at
 SS against 299.5 ps), so the top level balances its neighbours to the grade's own Liberty views. The
 integration notes list the rest of what a swap changes.
+
+ECO 1: parity on the result stream
+----------------------------------
+
+ECO 1 makes ``r_data[46]`` the even parity of the other 63 bits of each word (specification, Results and
+Builds and bit 46) on the released 1.12 GHz layout. It is a functional change made on the routed database,
+so the base's cells, places, pins and clock tree stay as signed off. ``gemv_fast`` keeps the release 1.1
+function.
+
+Logic
+~~~~~
+
+The ROB forms each result where it arrives from the ROB memory: ``arrive_data = {tag, 0, p, row, sum}``
+with ``p = ^{tag, row, sum}`` (bit 47 is 0, so it adds nothing). The skid entry and the output register
+take ``arrive_data`` as a whole, so ``p`` travels with its word through both, is held with the last
+transferred word, and is 0 in the reset value of ``r_data`` (all zeros). Nothing else in the RTL changes.
+
+* The released netlist already has the flops ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``: the
+  synthesis keeps registers that are constant from reset, so both were built, scanned and clocked with
+  their neighbours and have held 0. ECO 1 only gives them new D logic. It adds no flop, so no chain,
+  chain order or clock sink changes.
+* ``p`` is not stored in the ROB memory's spare bits (18 of its 64 bits are written as 0): forming it
+  after the read leaves the memory's pins and their nets as they are, and the read path has room for it.
+* The patch is about 45 to 65 XOR-type gates (a tree over 62 signals: 16 tag bits from their flops,
+  46 read-data pins of the ROB macro) and the mux of bit 46 into the skid entry and the output register,
+  less the cells that held bit 46 at 0.
+
+Timing
+~~~~~~
+
+On the released layout (sign-off parasitics, SS, 893 ps) the worst path from the ROB macro's read data
+to the output and skid registers has +493.5 ps of slack: 240 ps of read access after a clock arrival of
+323 ps, then two AO gates. Six levels of XOR at about 25 to 35 ps each use less than half of it. The
+output register's own worst path (from ``r_ready`` through ``load_out`` to its enable mux) has +74 ps
+and is not lengthened: ``p`` enters the data side of the mux, as every other read bit does. ``r_data[46]``
+leaves the macro from the same flop and output buffer as before, so its port budget (445 ps outside) is
+met as for bit 45. Each read-data pin gets one more load, on a macro output with +493 ps to spare.
+Hold: the new paths start at the macro's clock-to-output and the tag flops and end at flops whose other
+bits already meet hold on the same paths.
+
+Method
+~~~~~~
+
+1. The patch (``eco/``) is applied to a copy of the RTL, bench and model under ``build/eco1/src``; the
+   copy is synthesized with the released script. That synthesis (``files.synth`` of the ECO) is a new
+   netlist, restructured in many places, so it is not copied into the layout.
+2. A copy of it gets the released layout's scan structure: each flop the scan master it has on the
+   released layout, ``SE`` on ``scan_en``, ``SI`` on its released chain neighbour, the clock gates' test
+   enables on ``scan_en`` and ``scan_out`` on the chains' last flops (from the released netlist's chains).
+3. The router's netlist update (``tools/``) reads that copy into the released routed database and
+   changes only what must change for every register, macro pin and port to get its new signal, keeping
+   every cell that still serves. Its count of new gates and changed inputs is the patch's size.
+4. Every base cell is set LOCKED; the new cells are legalized into free sites near their pins (fill
+   cells are taken out first and put back after). Only the nets whose pins changed are routed again.
+   Repair may size or buffer only the new cells.
+5. Detailed routing, fill, extraction and the hand-off views follow, as for the released layout.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration holds the released specification's limits and a frozen table whose
+start is the released ``final.def``: placement, pins, pin order, outline and clock tree must be as
+released, and the figures of the comparison (cells added, removed, resized and moved, nets routed again)
+have goals derived from the patch's size. The bench checks bit 46 on every transfer and in the idle and
+reset states of the port, on the patched RTL and on both of the ECO's netlists.

@@ -28,11 +28,11 @@ scan-shift: scan-chains
 
 # FOUR-STATE RUN FROM AN UNKNOWN START
 xprop:
-	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --out $(CHECKS_DIR)/xprop/rtl
-	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --netlist $(CHECKS_SYNTH) --out $(CHECKS_DIR)/xprop/synth
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --out $(CHECKS_DIR)/xprop/rtl
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --netlist $(CHECKS_SYNTH) --out $(CHECKS_DIR)/xprop/synth
 
 xprop-placed:
-	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --netlist $(CHECKS_PLACED).v --out $(CHECKS_DIR)/xprop/placed
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --netlist $(CHECKS_PLACED).v --out $(CHECKS_DIR)/xprop/placed
 
 # IDLE POWER
 idle-power:

@@ -6,7 +6,8 @@ Rows 1 to 18 come from that first review, and rows 19 to 21 from a second review
 to 29 come from a review of the plan as changed for 10 lanes, rows 30 to 32 from faults that the bench, the
 gate-level simulation and the scan shift simulation found in the design, and rows 33 to 36 from a review of
 the change to three slice registers. Rows 37 to 41 come from a review of the plan as changed for the
-1.2 GHz grade. Each fix
+1.2 GHz grade, and rows 42 to 56 from a review of the specification change and plan of ECO 1 (parity on
+``r_data[46]``). Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -289,3 +290,108 @@ with ``+seed=N``.
      - minor
      - The plan states the grade's 1.29 mW a bank and 0.86 mW for the ROB macro, from the grade's limits.
      - run 012 (IR 0.95% VDD, 0.93% VSS)
+   * - 42
+     - The ECO's make call built its start, the released layout, with the patched RTL: the sub-make took
+       the exported RTL list, so the update found nothing to change and every frozen check would pass on a
+       layout that was never released.
+     - serious
+     - The released build gets the released RTL list and thread count on its command line. The ECO stage
+       fails when the update adds no cell, and the size goals have lower bounds.
+     - run 014 (released ``final.def`` rebuilt to sha256 ``00b2467b...`` beside the ECO; 46 cells added)
+   * - 43
+     - The update reads the whole new synthesis, which is restructured everywhere, and nothing holds it to
+       bit 46. A changed cone elsewhere would go unnoticed until sign-off.
+     - minor
+     - The ECO stage compares the driver of every input of every released cell before and after the update
+       and fails on any change outside the target list (the D pins of ``skid_data[46]`` and
+       ``r_data[46]``), or on a target that kept its signal. Sign-off's ``equiv`` then proves the whole
+       netlist equal to the new synthesis.
+     - run 014 (2 inputs changed, both targets; ``equiv`` PASS)
+   * - 44
+     - The plan's size of 45 to 65 gates is below the 61 two-input XOR gates that 62 inputs need.
+     - minor
+     - Synthesis builds the tree partly from full adders (three-input XOR at the sum), so the cone is 45
+       gates plus one inverter. The goals hold 45 to 50 cells added, 1 to 3 removed, none resized or moved.
+     - run 014 (18 full adders, 21 two-input XOR and XNOR gates)
+   * - 45
+     - "Outside reset" and "from E0 to E1+11" can be read one edge apart from the Reset table.
+     - minor
+     - The specification gives one window: the rule holds in every cycle after edge E1+12 until the next
+       E0, and ``r_data`` is not specified in the cycles after edges E0 to E1+11, as in the Reset table.
+     - ``reset`` (bench checks parity and bit 47 from E1+12 on, in every cycle)
+   * - 46
+     - The first sign-off configuration of the ECO had no frozen table, and the removed tie cell and the
+       fill that is taken out and put back would fail ``placement``.
+     - minor
+     - The frozen table keeps placement, pins, pin order, outline, clock tree and ports, and lists the three
+       removed cells by the names that the failure prints. Sign-off does not count fill in ``placement``.
+     - run 014 (``frozen`` 6 of 6)
+   * - 47
+     - The router works again on neighbours of the rerouted nets and on clock wires near them, so more
+       than the touched nets move, and clock arrival at the port registers can change.
+     - minor
+     - The base metal layers are not frozen. ``nets_rerouted`` has a goal, and the clock, slack, port skew
+       and electrical checks run on the ECO's layout.
+     - run 014 (``nets_rerouted`` 372 for 124 touched nets; ``clocks``, ``slack``, ``electrical`` PASS)
+   * - 48
+     - A new cell fed only by tag bits could be placed near the tag flops in the west and pull long wires
+       through the hub.
+     - note
+     - Each input of a new cell moves to the copy of its signal, in the same buffer tree, whose driver lies
+       nearest the targets, and each new cell starts at the mean place of its pins. The first try, without
+       either, placed cells from x = 63 um and missed setup by 639 ps.
+     - run 014 (all 46 cells between x = 134.8 and 162.1 um, picture of the patch)
+   * - 49
+     - The plan's timing figures were not from a recorded run, rest on the typical-only model of the ROB
+       memory, and "not lengthened" for the ``r_ready`` path was not shown.
+     - minor
+     - Run 014 gives the slack of bit 46 beside bit 45 on both layouts at SS and FF, as estimates where the
+       ROB memory's model takes part.
+     - run 014 (``r_data[46]`` D +69.4 ps against +74.1 ps released, bit 45 +71.0 ps)
+   * - 50
+     - If the plan's "no new flop" were wrong, a new sink on the locked tree and a new chain stage would be
+       needed, and ``eco_netlist.py`` checks only the number of clock gates.
+     - note
+     - The claim holds: both flops were built, scanned and clocked in the release. The update reports 0
+       registers come or go, and ``clock_tree`` is frozen with no exception; the scan chain order of the
+       ECO equals the released one.
+     - run 014 (``clock_tree`` 0 changes; chain files equal)
+   * - 51
+     - Could a gated clock leave bit 46 stale in the skid entry or the output register?
+     - note
+     - No. ``r_data`` is behind the core gate only, which closes only when idle, and ``skid_data`` loads on
+       every arrival and is read only while its valid bit is set.
+     - ``backpressure``, ``wakeup`` (parity checked in every cycle)
+   * - 52
+     - Does the parity travel with its word on every path: direct load, skid load, pop and arrival at one
+       edge, reset with a result offered or in the skid entry?
+     - note
+     - Yes. Bit 46 is part of ``arrive_data``, which both registers take as a whole, and the parity and the
+       tag field come from the same ``tag`` at the same edge.
+     - ``backpressure``, ``reset``, ``mixed`` (model compares every word; parity checked every cycle)
+   * - 53
+     - Unknown read data reaches the parity logic, and forming the parity after the read leaves the ROB
+       memory's contents without cover.
+     - note
+     - Unknown data never reaches the port, since the load enable is 0 then. Cover of the memory was not
+       asked for, and storing a parity in a spare bit would change the memory's pins. The specification
+       says what the parity covers.
+     - ``xprop-placed`` on the ECO's netlist; specification (Builds and bit 46)
+   * - 54
+     - What the receiver can and cannot detect was not stated, and no port shows which build is fitted.
+     - note
+     - The specification says the parity shows an odd number of flipped bits from the ROB's read port to
+       the receiver and nothing else. The integration notes say which builds carry it.
+     - specification (Builds and bit 46), integration notes (ECO 1)
+   * - 55
+     - The plan left out the project's own checks, the records and the LEF comparison for the ECO.
+     - minor
+     - ``make signoff GRADE=gemv_eco1`` runs the project's own checks on the ECO's layout, ``compare_lef.py``
+       compares its abstract with the released one, and run 014 records them.
+     - run 014
+   * - 56
+     - The specification named an internal event ("fixed when the result is formed") and stated the rule
+       twice.
+     - note
+     - The text now says that bit 46 belongs to its word, stable and held with it.
+     - specification (Builds and bit 46)

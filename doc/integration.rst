@@ -236,6 +236,42 @@ compares the two abstracts, which differ only in their obstructions:
 The obstructions that differ are the cells' implant layers and the signal wires on M2 to M7. Outline, pin
 names, directions, layers and shapes, including ``VDD`` and ``VSS``, are equal.
 
+ECO 1: parity on r_data[46]
+---------------------------
+
+ECO 1 is a functional change of the 1.12 GHz macro, made on its released layout (release 1.2). With it,
+``r_data[46]`` is the even parity of the other 63 bits, so every word on the result port, offered or held,
+holds an even number of ones (specification, Builds and bit 46). ``gemv`` of releases 1.0 and 1.1 and
+``gemv_fast`` keep bit 46 at 0. A receiver that checks parity counts the ones of each word it takes; an
+odd count is a fault between the ROB's read port and its own flops. A receiver that does not check can
+take every build alike, since no other bit, pin, budget or rate changes.
+
+``make handoff GRADE=gemv_eco1`` writes the ECO's views into ``build/eco1/handoff/`` under the name
+``gemv_eco1`` (``gemv_eco1.lef``, ``gemv_eco1.gds``, ``gemv_eco1_SS.lib``, ``gemv_eco1_FF.lib``,
+``gemv_eco1.v``, the SPEF, ``gemv_eco1_func.sdc``, ``gemv_eco1_shift.sdc`` and
+``gemv_eco1_scan_chains.txt``). The cell is still ``gemv``. To take ECO 1, the top level changes:
+
+* the view files of the macro: GDS, both Liberty views, netlist and SPEF. The LEF's outline and pins are
+  the released ones;
+* its receiver of the result stream, if it is to check bit 46, and any model of the macro that expects
+  bit 46 at 0.
+
+Period, budgets, clock balance (insertion delay 299.4 ps at SS, as released), SRAM power for IR and the
+scan chain order (the chain file equals the released one) stay as they are. The ECO adds 46 cells in
+former fill sites, so the base layers of the macro change as well as its metal: it is not a metal-only
+change, and a top that has taped out masks of the released macro needs new base masks for it.
+
+::
+
+   $ python3 scripts/compare_lef.py build/handoff/gemv.lef build/eco1/handoff/gemv_eco1.lef
+   macro gemv, size 172.476 BY 133.65; 219 pins compared
+     obstruction LVTN    10014 against  10028 rectangles, differs
+     obstruction M1         17 against     17 rectangles
+     obstruction M2        355 against    357 rectangles, differs
+     ...
+     obstruction M9         11 against     11 rectangles
+   compare_lef PASS: outline and pins equal; obstructions differ on 10 of 13 layers
+
 Sign-off status
 ---------------
 

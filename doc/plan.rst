@@ -514,9 +514,10 @@ transferred word, and is 0 in the reset value of ``r_data`` (all zeros). Nothing
   chain order or clock sink changes.
 * ``p`` is not stored in the ROB memory's spare bits (18 of its 64 bits are written as 0): forming it
   after the read leaves the memory's pins and their nets as they are, and the read path has room for it.
-* The patch is about 45 to 65 XOR-type gates (a tree over 62 signals: 16 tag bits from their flops,
-  46 read-data pins of the ROB macro) and the mux of bit 46 into the skid entry and the output register,
-  less the cells that held bit 46 at 0.
+* The patch is a tree over 62 signals (16 tag bits, 46 read-data pins of the ROB macro) and the mux of
+  bit 46 into the output register. In the patched synthesis that is 45 gates: 18 full adders used as
+  three-input XOR, 21 two-input XOR and XNOR gates, and six AND-OR gates. The update adds one inverter
+  for a polarity, and the three cells that held bit 46 at 0 go.
 
 Timing
 ~~~~~~
@@ -543,10 +544,17 @@ Method
 3. The router's netlist update (``tools/``) reads that copy into the released routed database and
    changes only what must change for every register, macro pin and port to get its new signal, keeping
    every cell that still serves. Its count of new gates and changed inputs is the patch's size.
-4. Every base cell is set LOCKED; the new cells are legalized into free sites near their pins (fill
-   cells are taken out first and put back after). Only the nets whose pins changed are routed again.
-   Repair may size or buffer only the new cells.
-5. Detailed routing, fill, extraction and the hand-off views follow, as for the released layout.
+4. The update may take any net that carries a signal, often the source of a buffer tree across the die
+   (the tag flops sit in the input stage, 110 um west of the ROB). Each input of a new cell therefore
+   moves to the copy in the same buffer tree whose driver lies nearest the two target flops, and each
+   new cell starts at the mean place of its pins.
+5. The cone starts behind the tag's trunk, so its gates take the LVT twin of the cell that synthesis
+   chose. No repair cell is needed.
+6. Every base cell is set LOCKED; the new cells are legalized into free sites near their starting places
+   (fill cells are taken out first and put back after). Only the nets whose pins changed lose their
+   wires. The stage fails if a released cell moves or changes kind, if an input of a released cell other
+   than the two target D pins changes driver, or if nothing is added.
+7. Detailed routing, fill, extraction and the hand-off views follow, as for the released layout.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~

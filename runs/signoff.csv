@@ -16,6 +16,23 @@ gemv,setup_slack_ns,0.014315
 gemv,synth_cells,38143
 gemv,timed_endpoints,49305
 gemv,wire_length_um,574485
+gemv_eco1,bench_cycles_per_row,9.94
+gemv_eco1,bench_idle_end_ns,11187
+gemv_eco1,bench_idle_start_ns,9401
+gemv_eco1,bench_load_end_ns,9320
+gemv_eco1,bench_load_start_ns,647
+gemv_eco1,cell_area_um2,8096.07
+gemv_eco1,core_area_um2,21747.6
+gemv_eco1,die_area_um2,23051.4
+gemv_eco1,excepted_endpoints,0
+gemv_eco1,exceptions,1
+gemv_eco1,hold_slack_ns,0.010464
+gemv_eco1,period_ns,0.893
+gemv_eco1,power_mw,56.1788
+gemv_eco1,setup_slack_ns,0.01284
+gemv_eco1,synth_cells,38375
+gemv_eco1,timed_endpoints,49307
+gemv_eco1,wire_length_um,574973
 gemv_fast,bench_cycles_per_row,9.94
 gemv_fast,bench_idle_end_ns,10435
 gemv_fast,bench_idle_start_ns,8769

@@ -6,7 +6,7 @@ below comes from the release run (run 011 in the run table): ``make signoff`` on
 commit, which rebuilt the layout, ran the whole sign-off command and the project's own checks, followed by
 ``signoff run signoff/gemv.toml --release``. Figures that involve the two SRAM macros rest on their
 typical-only models and are estimates. The views and how to use them are in the integration notes. The
-1.2 GHz grade, ``gemv_fast``, has a section of its own below, with the same figures from its runs.
+1.2 GHz grade, ``gemv_fast``, and ECO 1 have sections of their own below, with the same figures from their runs.
 
 Timing
 ------
@@ -171,6 +171,131 @@ of skew and 32.7 ps of slew at TT. The 351 port registers of ``func`` lie within
      - 8 chains of 1,153 to 1,156 flops; the shift simulation passes through every chain
    * - Equivalence
      - placed netlist proved equal to the RTL with the released job
+
+ECO 1
+-----
+
+ECO 1 is the 1.12 GHz macro with ``r_data[46]`` as the even parity of the other 63 bits, made on the
+released layout. Its figures come from run 014: ``make layout GRADE=gemv_eco1`` (``final.def`` sha256
+``0272ebf9...``, the same at 4 and 8 threads), its whole sign-off run, which ended in SIGNOFF PASS, and
+``make signoff-checks GRADE=gemv_eco1``. The ECO adds 46 cells in former fill sites, next to the ROB
+memory's read pins, and takes 3 away, so it changes the base layers as well as the metal: it is not a
+metal-only change. The released layout has no spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frozen figure (against the released ``final.def``)
+     - Run 014
+   * - cells added
+     - 46 (18 full adders, 21 two-input XOR and XNOR gates, 6 AND-OR gates, 1 inverter), goal 45 to 50
+   * - cells removed
+     - 3 (the tie cell of ``skid_data[46]``, an inverter and an AO32 of ``r_data[46]``), goal 1 to 3
+   * - cells resized, cells moved
+     - 0 and 0, goal 0
+   * - nets routed again
+     - 372 (124 with changed pins, and neighbours), goal 124 to 400
+   * - placement, pins, pin order, outline, clock tree, ports
+     - unchanged, but for the three removed cells
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (893 ps)
+     - +12.8
+     - +130.6
+     - +191.9
+   * - hold, ``func``
+     - +24.8
+     - +18.7
+     - +10.5
+   * - setup, ``shift`` (5 ns)
+     - +1,901.5
+     - +2,220.9
+     - +2,396.8
+   * - hold, ``shift``
+     - +24.8
+     - +18.7
+     - +10.5
+
+* Setup, ``func``, SS: ``rst_n`` to the core clock gate's enable, +12.8 ps (released +14.3 ps). The
+  ECO's own paths: ``r_data[46]`` D +75.4 ps (bit 45: +76.5 ps), ``skid_data[46]`` D +158.8 ps from the
+  tag, ``r_data[46]`` to its port +252.8 ps (bit 45: +260.4 ps).
+* Hold, FF: as released, a scan hop in the slices at +10.5 ps. The ECO's own paths: ``r_data[46]`` D
+  +41.4 ps, ``skid_data[46]`` D +155.8 ps.
+
+Clock insertion delay is 299.4 ps at SS with 31.4 ps of skew and 33.5 ps of slew at TT, as released. The
+352 port registers of ``func`` lie within 16.0 ps of their mean arrival at SS (released 15.4 ps), 12.7 ps at
+TT and 9.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run 014
+   * - Vt mix (cells)
+     - 0% SLVT, 40.6% LVT, 59.4% RVT
+   * - Total power, sustained workload
+     - 56.2 mW at TT (38.6 mW in the SRAM macros, estimate), as released
+   * - Idle power ratio
+     - 1.29%: standard cells draw 0.227 mW idle against 17.63 mW in the sustained workload (TT, routed
+       netlist with its extracted parasitics, SRAMs left out), as released
+   * - Static IR drop
+     - VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV)
+   * - Cycles per row
+     - 9.94 (``workload`` and ``sustained6``), 11.66 (``tokens3``, the worst)
+   * - Cells
+     - 49,524 routed (taps and fill aside), 38,375 after synthesis of the patched RTL, 9,238 flops;
+       51.7% utilization
+   * - Scan
+     - 8 chains of 1,154 to 1,155 flops, the same order as released; the shift simulation passes through
+       every chain of the ECO's netlist
+   * - Four-state run
+     - passes on the ECO's routed netlist
+   * - DRC and LVS
+     - 0 violations on 51 of 252 windows; 0 shorts, 0 of 51,124 nets open
+   * - Equivalence
+     - sign-off's ``equiv``: routed netlist equal to the patched RTL's synthesis in full. The project's job:
+       the patched synthesis equal to the patched RTL; undecided on the routed netlist
+   * - Bench
+     - 12 runs pass on the patched RTL and, in ``gatesim``, on both of the ECO's netlists; bit 46 and
+       bit 47 are checked in every cycle after reset
+   * - Coverage, mutants
+     - 100% of lines and branches; 28 of 30 and 19 of 20 caught, the survivors 11, 27 and 105 as released
+
+Compare points left to random runs
+----------------------------------
+
+Sign-off's ``rtl`` check proves most register next states of the final netlist equal to the RTL and rests
+the rest on 64 random runs of 20,000 cycles. Its ``points.txt`` lists those, so a PASS there is not a full
+proof:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Registers on random runs
+     - Where
+   * - ``gemv`` (run 011)
+     - 858 of 9,238
+     - the lanes' products and tree sums, the slices' lane activations, the dispatcher's picks
+   * - ``gemv_fast`` (run 012)
+     - 857 of 9,238
+     - the same registers
+   * - ECO 1 (run 014)
+     - 872 of 9,238
+     - the same kinds, and ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``
+
+For ECO 1 the two changed registers are also proved: sign-off's ``equiv`` takes the routed netlist to the
+patched synthesis, and the project's equivalence job takes that to the patched RTL.
 
 Not run, estimated or open
 --------------------------

@@ -143,6 +143,8 @@ Whole sign-off run
    scan_chains PASS: 8 chains hold all 9238 flops, 1154 to 1155 long
    scan_shift PASS: a random stream passed through all 8 chains (longest 1155 flops)
    xprop PASS: .../eco1/pnr/final.v: w_ready and r_valid known from the first reset edge, ...
+   idle_power_ratio PASS: idle 1.29% of full load, at most 15%
+   9 passed, 0 failed        (bad-input self-tests, each seen to fail)
 
 ``record`` wrote the ECO's first rows into ``runs/signoff.csv``. The frozen
 table kept placement, pins, pin order, outline, clock tree and ports, with
@@ -201,7 +203,8 @@ released routed netlist:
 
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1301 s
 
-The same job on the patched synthesized netlist
+Its self-test on the routed netlist passes (``self-test PASS: an inverted
+r_valid is found (exit 1)``). The same job on the patched synthesized netlist
 (``EQ_NETLIST=build/eco1/syn/gemv.v``) proved it equal to the patched RTL:
 
 ::

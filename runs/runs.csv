@@ -16,3 +16,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 012a,2026-12-23,uncommitted,sign-off (whole),26.1,0.0,11.9,0,0,8026,49460,1.2 GHz grade; pins placed afresh moved 214 of 219 pins; 28 passed and record missing (012-speed-grade.rst)
 012,2026-12-23,8f713e7,sign-off (whole),29.4,0.0,12.6,0,0,8006,49411,1.2 GHz grade with the released pins and hub edge; SIGNOFF PASS at 833 ps with record; SLVT 7.57% (012-speed-grade.rst)
 013,2026-12-23,0a46e5a,sign-off (whole and release),29.4,0.0,12.6,0,0,8006,49411,release 1.1 from a clean checkout: make signoff for both grades SIGNOFF PASS (gemv as run 011) and gemv_fast --release SIGNOFF PASS (013-release-1.1.rst)
+014a,2026-12-23,uncommitted,ECO stage (stopped),-,-,-,-,-,-,-,ECO 1: the released layout was rebuilt from the patched RTL (exported RTL list); the update found 0 inputs to change (014-eco1.rst)
+014b,2026-12-23,uncommitted,ECO stage (flow timing),-638.8,-1227.1,24.6,0,0,-,49524,ECO 1: 46 cells added where the update put them; tag sources 110 um west; FA tree on long wires (014-eco1.rst)
+014c,2026-12-23,uncommitted,ECO stage (flow timing),-79.6,-94.1,24.3,0,0,-,49524,ECO 1: inputs moved to the nearest copy and cells started at their pins' mean place; 9 levels behind the tag trunk (014-eco1.rst)
+014,2026-12-23,01a65d0,sign-off (whole),12.8,0.0,10.5,0,0,8096,49524,ECO 1 with the cone in LVT: SIGNOFF PASS with record; 46 added 3 removed 0 moved 0 resized 372 nets rerouted (014-eco1.rst)

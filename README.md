@@ -7,9 +7,35 @@ computes it on one of eight 4-way INT8 dot-product lanes with an exact INT32 acc
 `{tag, row index, INT32 partial}` results in arrival order through a 64x64 reorder buffer on a 64-bit
 output. The specification is `doc/interface.rst`, the plan with its floorplan and clocking `doc/plan.rst`.
 A second speed grade, `gemv_fast`, closes the same RTL, outline and pins at 1.2 GHz (833 ps) as a drop-in
-for the same slot.
+for the same slot. ECO 1 gives the 1.12 GHz macro even parity on `r_data[46]`, made as an ECO on its
+released routed layout.
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
+
+## ECO 1: parity on the result stream
+
+With ECO 1, bit 46 of `r_data` is the even parity of the other 63 bits, so every word on the result port,
+offered or held, has an even number of ones (`doc/interface.rst`, Builds and bit 46). Only the 1.12 GHz
+macro with ECO 1 (`GRADE=gemv_eco1`, release 1.2) carries the parity bit: `gemv` of releases 1.0 and 1.1
+and `gemv_fast` keep bit 46 at 0.
+
+The change is one patch of the RTL and one of the bench and model in `eco/`, which make applies to a copy
+of the sources in `build/eco1/src/`; the released `rtl/`, `tb/` and `model/` stay as they are, and
+`make signoff GRADE=gemv` still rebuilds the released layout. `make layout GRADE=gemv_eco1` builds the
+released layout first, synthesizes the patched copy, gives that netlist the released scan structure and
+reads it into the released routed database with the router's netlist update (see `tools/`). Every released
+cell stays locked in its place; 46 new cells (a parity tree of full adders and XOR gates, and the output
+register's mux, all LVT) go into former fill sites beside the ROB memory, 3 cells go, and only the nets
+whose pins changed are routed again. The two flops that take bit 46 were already built, scanned and
+clocked in the release, so the chains and the clock tree do not change. The base has no spare cells, so
+ECO 1 changes base layers as well as metal: it is not a metal-only change.
+
+The ECO's whole sign-off run (`signoff/gemv_eco1.toml`, with a frozen table against the released
+`final.def`) ended in SIGNOFF PASS: placement, pins, pin order, outline, clock tree and ports unchanged but
+for the 3 removed cells, setup +12.8 ps at SS, hold +10.5 ps at FF (run 014). `doc/handoff.rst` has the
+ECO's figures and `doc/integration.rst` what the top level changes to take it.
+
+![ECO 1's 46 new cells (red) beside the ROB memory, over the released placement](doc/gemv_eco1_patch_zoom.png)
 
 ## Release 1.1
 
@@ -52,29 +78,29 @@ layouts and figures. The grade's limits are the specification's for 1.2 GHz: 833
 budgets at half of it, and the SRAM power for IR scaled with frequency. SRAM timing and power rest on
 typical-only macro models and are estimates.
 
-| Item | Target | Measured (run 011) | gemv_fast at 833 ps (run 012) |
-|---|---|---|---|
-| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) | setup +29.4 ps at SS, +136.9 ps at TT, +186.4 ps at FF |
-| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) | +12.6 ps at FF, +32.3 ps at SS |
-| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above | setup +2,052.7 ps at SS |
-| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) | met (port skew 16.8 ps) |
-| Output delay, result stream | 445 ps | met | met |
-| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) | 9.94 cycles a row (120.8 million rows/s), 11.66 with `tokens3` |
-| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros | 49,411 routed cells, 9 macros |
-| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal | the same outline and pins (`compare_lef.py`) |
-| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) | 46.2% at the floorplan (51.3% routed) |
-| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) | met (`check-layout`) |
-| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations | met, 0 router violations |
-| DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,008 nets open |
-| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) | 7.57% SLVT (`vt-mix`) |
-| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) | VDD 0.95%, VSS 0.93% |
-| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload | 1.29 mW a bank, 0.86 mW the ROB; 60.1 mW in all |
-| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) | 1.75% at TT (0.328 mW against 18.68 mW) |
-| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) | 8 chains of 1,153 to 1,156 flops; shift simulation passes |
-| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist | `xprop` passes on the routed netlist |
-| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should | placed netlist proved equal to the RTL |
-| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches | 100% (same RTL and bench, at 833 ps) |
-| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) | 28 of 30 and 19 of 20 |
+| Item | Target | Measured (run 011) | gemv_fast at 833 ps (run 012) | ECO 1 (run 014) |
+|---|---|---|---|---|
+| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) | setup +29.4 ps at SS, +136.9 ps at TT, +186.4 ps at FF | setup +12.8 ps at SS, +130.6 ps at TT, +191.9 ps at FF |
+| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) | +12.6 ps at FF, +32.3 ps at SS | +10.5 ps at FF, +24.8 ps at SS |
+| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above | setup +2,052.7 ps at SS | setup +1,901.5 ps at SS |
+| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) | met (port skew 16.8 ps) | met (port skew 16.0 ps) |
+| Output delay, result stream | 445 ps | met | met | met; `r_data[46]` +252.8 ps against +260.4 ps for bit 45 |
+| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) | 9.94 cycles a row (120.8 million rows/s), 11.66 with `tokens3` | 9.94 cycles a row, 11.66 with `tokens3` |
+| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros | 49,411 routed cells, 9 macros | 49,524 routed cells (46 added, 3 removed), 9 macros |
+| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal | the same outline and pins (`compare_lef.py`) | the released outline and pins (`compare_lef.py`; frozen `outline`, `pins`, `pin_order`) |
+| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) | 46.2% at the floorplan (51.3% routed) | the released floorplan (51.7% routed) |
+| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) | met (`check-layout`) | released pins, unchanged |
+| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations | met, 0 router violations | met, 0 router violations, 372 nets routed again |
+| DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,008 nets open | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,124 nets open |
+| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) | 7.57% SLVT (`vt-mix`) | 0% SLVT, 40.6% LVT, 59.4% RVT |
+| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) | VDD 0.95%, VSS 0.93% | VDD 0.89%, VSS 0.87% |
+| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload | 1.29 mW a bank, 0.86 mW the ROB; 60.1 mW in all | as released; 56.2 mW in all |
+| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) | 1.75% at TT (0.328 mW against 18.68 mW) | 1.29% at TT (0.227 mW against 17.63 mW) |
+| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) | 8 chains of 1,153 to 1,156 flops; shift simulation passes | 8 chains of 1,154 to 1,155 flops, the released order; shift simulation passes |
+| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist | `xprop` passes on the routed netlist | `xprop` passes on the routed netlist |
+| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should | placed netlist proved equal to the RTL | sign-off `equiv`: routed = patched synthesis; own job: patched synthesis = patched RTL (routed: undecided) |
+| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches | 100% (same RTL and bench, at 833 ps) | 100% of the patched RTL's lines and branches |
+| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 on the patched RTL |
 
 ## Status
 
@@ -116,6 +142,18 @@ Known weaknesses, listed rather than hidden:
   multipliers. Nine of the ten worst hold paths (+10.6 to +13.5 ps) are scan hops, mostly between units
   and set by the skew between gated branches, and one is a bank's write data into its SRAM.
 * Both SRAM models are typical only, so every path and power figure that touches them is an estimate.
+* Sign-off's `rtl` check is a proof only in part: it leaves some register next states to 64 random runs
+  of 20,000 cycles, which its `points.txt` lists. Those are 858 of 9,238 registers for `gemv` (run 011),
+  857 for `gemv_fast` (run 012) and 872 for ECO 1 (run 014), mostly the lanes' products and tree sums,
+  the slices' lane activations and the dispatcher's picks. For ECO 1 they include the two changed
+  registers, `u_rob.r_data[46]` and `u_rob.skid_data[46]`, which are proved by a chain instead:
+  sign-off's `equiv` proves the routed netlist equal to the patched synthesis, and the project's own
+  job proves that equal to the patched RTL.
+* ECO 1: the project's own equivalence job on its routed netlist ended undecided after 1,303 s, as on the
+  released routed netlist; its self-test on that netlist passes. The ECO changes base layers, so it needs
+  new base masks, not only metal. Its worst path, `rst_n` into the core clock gate (cells unchanged), lost
+  1.5 ps in sign-off's timing while the router laid 372 nets again around the patch; the cause was not
+  traced further.
 * `gemv_fast`: the equivalence job was run on its placed netlist only, not on its routed one, which ended
   undecided for the released grade. Its SLVT clock tree and repair cells raise idle power from 1.29% to
   1.75% of full load, under the 15% limit. Its worst setup paths are a lane's multiplier (+29.4 ps) and
@@ -130,12 +168,18 @@ netlist against the RTL with its self-test, the early sign-off run on the placed
 check (`check-layout`, with its own bad-input test), and the Vt, scan shift and four-state checks. For
 `gemv_fast` it then runs the bench at 833 ps, checks that the committed copy of the released pins is
 current (`pin-places-check`), and runs the flow through placement with `check-layout`, the proof of
-its placed netlist, its early sign-off run and its Vt count (`make ci-grade GRADE=gemv_fast`).
+its placed netlist, its early sign-off run and its Vt count (`make ci-grade GRADE=gemv_fast`). For ECO 1
+it applies the patches to a copy of the sources and runs the sign-off command's lock, design and bench
+checks on the patched RTL (`make ci-eco GRADE=gemv_eco1`). The ECO's layout, whole sign-off run and own
+checks run in `make signoff`.
 
-`make signoff` (and `make signoff GRADE=gemv_fast` for the 1.2 GHz grade, in `build/fast/`) rebuilds
-everything from a clean checkout to GDS and the hand-off views (GDS, LEF, Liberty
+`make signoff GRADE=gemv` (and `GRADE=gemv_fast` for the 1.2 GHz grade, in `build/fast/`, and
+`GRADE=gemv_eco1` for ECO 1, in `build/eco1/`) rebuilds everything from a clean checkout to GDS and the
+hand-off views (GDS, LEF, Liberty
 for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order in `build/handoff/`), runs the whole sign-off command and then the
-project's own checks on the routed layout. Stages are `make syn floorplan pdn gpl place cts grt route eco
+project's own checks on the routed layout. `make signoff` with no grade runs all three in turn. The
+released layouts were built with 4 threads (`NUM_THREADS=4`, the default), and the ECO builds its start
+with 4 whatever it is given; the ECO's own stage gives the same layout at 4 and 8. Stages are `make syn floorplan pdn gpl place cts grt route eco
 gds handoff`; each saves its database in `build/pnr/` and reruns only when the content of its inputs
 changes.
 
@@ -149,6 +193,7 @@ runs each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place fro
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `LANES` is set in `gemv_pkg` |
+| `eco/` | ECO 1's patches of the RTL, bench and model, and the inputs that it may change |
 | `macros/` | behavioural models of the two SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift` |

@@ -178,7 +178,9 @@ ECO 1
 ECO 1 is the 1.12 GHz macro with ``r_data[46]`` as the even parity of the other 63 bits, made on the
 released layout. Its figures come from run 014: ``make layout GRADE=gemv_eco1`` (``final.def`` sha256
 ``0272ebf9...``, the same at 4 and 8 threads), its whole sign-off run, which ended in SIGNOFF PASS, and
-``make signoff-checks GRADE=gemv_eco1``. The ECO adds 46 cells in former fill sites, next to the ROB
+``make signoff-checks GRADE=gemv_eco1``. Release 1.2 (commit ``6a5e9ea``, run 015) rebuilt the same
+layout from a clean checkout, and its whole sign-off run, its own checks and
+``signoff run signoff/gemv_eco1.toml --release`` ended in SIGNOFF PASS with the same figures. The ECO adds 46 cells in former fill sites, next to the ROB
 memory's read pins, and takes 3 away, so it changes the base layers as well as the metal: it is not a
 metal-only change. The released layout has no spare cells.
 
@@ -284,13 +286,13 @@ proof:
    * - Level
      - Registers on random runs
      - Where
-   * - ``gemv`` (run 011)
+   * - ``gemv`` (runs 011, 015)
      - 858 of 9,238
      - the lanes' products and tree sums, the slices' lane activations, the dispatcher's picks
-   * - ``gemv_fast`` (run 012)
+   * - ``gemv_fast`` (runs 012, 015)
      - 857 of 9,238
      - the same registers
-   * - ECO 1 (run 014)
+   * - ECO 1 (runs 014, 015)
      - 872 of 9,238
      - the same kinds, and ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``
 

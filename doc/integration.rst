@@ -279,5 +279,7 @@ The views of release 1.0 come from commit ``9e548a1``, built by ``make signoff``
 whole sign-off run and ``--release`` run both ended in SIGNOFF PASS (run 011 in the run table). The
 hand-off report gives the figures. The views of ``gemv_fast`` come from release 1.1, commit ``0a46e5a``,
 built by ``make signoff GRADE=gemv_fast`` on a clean checkout, whose whole sign-off run and ``--release``
-run both ended in SIGNOFF PASS at 833 ps (run 013). Every figure that involves the SRAM macros rests on
+run both ended in SIGNOFF PASS at 833 ps (run 013). The views of ECO 1 come from release 1.2, commit
+``6a5e9ea``, built by ``make signoff GRADE=gemv_eco1`` on a clean checkout, whose whole sign-off run and
+``--release`` run both ended in SIGNOFF PASS (run 015). Every figure that involves the SRAM macros rests on
 their typical-only models and is an estimate. The sign-off pending list is empty.

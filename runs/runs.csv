@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 014b,2026-12-23,uncommitted,ECO stage (flow timing),-638.8,-1227.1,24.6,0,0,-,49524,ECO 1: 46 cells added where the update put them; tag sources 110 um west; FA tree on long wires (014-eco1.rst)
 014c,2026-12-23,uncommitted,ECO stage (flow timing),-79.6,-94.1,24.3,0,0,-,49524,ECO 1: inputs moved to the nearest copy and cells started at their pins' mean place; 9 levels behind the tag trunk (014-eco1.rst)
 014,2026-12-23,01a65d0,sign-off (whole),12.8,0.0,10.5,0,0,8096,49524,ECO 1 with the cone in LVT: SIGNOFF PASS with record; 46 added 3 removed 0 moved 0 resized 372 nets rerouted (014-eco1.rst)
+015,2026-12-23,6a5e9ea,sign-off (whole and release),12.8,0.0,10.5,0,0,8096,49524,release 1.2 from a clean checkout: make signoff for both grades and ECO 1 SIGNOFF PASS (layouts as runs 011 012 014) and gemv_eco1 --release SIGNOFF PASS (015-release-1.2.rst)

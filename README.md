@@ -12,6 +12,15 @@ released routed layout.
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
 
+## Release 1.2
+
+Release 1.2 is commit `6a5e9ea` (tag `release-1.2`). It adds ECO 1 and changes neither grade's RTL, bench,
+model or stage scripts. From a clean checkout of that commit, `make signoff` for `gemv`, `gemv_fast` and
+`gemv_eco1` rebuilt the three layouts to the same `final.def` as runs 011, 012 and 014, each whole sign-off
+run ended in SIGNOFF PASS with the same figures (30 checks passed for ECO 1, 29 for each grade), the
+project's own checks passed for all three, and `signoff run signoff/gemv_eco1.toml --release` then passed
+as well (run 015). Later commits change documents only.
+
 ## ECO 1: parity on the result stream
 
 With ECO 1, bit 46 of `r_data` is the even parity of the other 63 bits, so every word on the result port,
@@ -32,7 +41,8 @@ ECO 1 changes base layers as well as metal: it is not a metal-only change.
 
 The ECO's whole sign-off run (`signoff/gemv_eco1.toml`, with a frozen table against the released
 `final.def`) ended in SIGNOFF PASS: placement, pins, pin order, outline, clock tree and ports unchanged but
-for the 3 removed cells, setup +12.8 ps at SS, hold +10.5 ps at FF (run 014). `doc/handoff.rst` has the
+for the 3 removed cells, setup +12.8 ps at SS, hold +10.5 ps at FF (run 014 on commit `01a65d0`, repeated
+from a clean checkout with its `--release` run in run 015). `doc/handoff.rst` has the
 ECO's figures and `doc/integration.rst` what the top level changes to take it.
 
 ![ECO 1's 46 new cells (red) beside the ROB memory, over the released placement](doc/gemv_eco1_patch_zoom.png)
@@ -70,7 +80,9 @@ the grades, and `doc/handoff.rst` the grade's figures.
 
 ## Targets and results
 
-Figures of `gemv` come from run 011, the release run on commit `9e548a1`: the layout from `make signoff` on
+Figures of ECO 1 come from run 014 on commit `01a65d0` (`make layout GRADE=gemv_eco1`, its whole
+sign-off run and `make signoff-checks GRADE=gemv_eco1`), which run 015 (release 1.2) repeated from a clean
+checkout with the same layout and figures. Figures of `gemv` come from run 011, the release run on commit `9e548a1`: the layout from `make signoff` on
 a clean checkout, the whole sign-off run in it, and the project's own checks (`make signoff-checks`) on the
 routed layout. Figures of `gemv_fast` come from run 012 on commit `8f713e7` (the same steps with
 `GRADE=gemv_fast`), and run 013 (release 1.1) repeated both grades from a clean checkout with the same
@@ -115,6 +127,8 @@ applicable), and so did the `--release` run. `runs/011-release.rst` has the exce
 sign-off run on the layout of commit `8f713e7` ended in SIGNOFF PASS at 833 ps (28 checks passed, run 012),
 and from a clean checkout of `0a46e5a` both grades' whole runs and the grade's `--release` run ended in
 SIGNOFF PASS (29 checks passed each, run 013).
+For ECO 1, the whole sign-off run on a clean checkout of `6a5e9ea` and its `--release` run ended in
+SIGNOFF PASS (30 checks passed each, run 015), beside both grades' whole runs.
 `signoff/pending` is empty.
 
 The equivalence check of the placed netlist against the RTL had ended undecided in every job. The cause was

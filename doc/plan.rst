@@ -562,5 +562,6 @@ Checks of the ECO
 The ECO's sign-off configuration holds the released specification's limits and a frozen table whose
 start is the released ``final.def``: placement, pins, pin order, outline and clock tree must be as
 released, and the figures of the comparison (cells added, removed, resized and moved, nets routed again)
-have goals derived from the patch's size. The bench checks bit 46 on every transfer and in the idle and
-reset states of the port, on the patched RTL and on both of the ECO's netlists.
+have goals derived from the patch's size. The bench checks bit 46 on every transfer and, in every cycle
+from E1+12 of a reset on, in the word that the port holds (the last transferred word, or 0 before the first
+transfer), on the patched RTL and on both of the ECO's netlists.

@@ -214,6 +214,22 @@ r_valid is found (exit 1)``). The same job on the patched synthesized netlist
 With sign-off's ``equiv``, this closes the chain from the ECO's routed
 netlist to the patched RTL by proof, including both changed registers.
 
+Guards seen to fail
+-------------------
+
+Each guard of the ECO stage was run once on a bad input:
+
+::
+
+   target list without skid_data[46] (ECO_TARGETS=...):
+   Error: eco1.tcl, 114 ECO: 1 released inputs outside ECO_TARGETS changed, such as u_rob.skid_data[46]$_DFFE_PP_/D
+
+   synthesis netlist with u_rob.r_data[47] taken out (eco_netlist.py):
+   eco_netlist FAIL: flops differ: 0 only in the synthesis (), 1 only in the released layout (u_rob.r_data[47]$_DFFE_PP_)
+
+The check that the update added a cell was written after the first try,
+which it would have stopped; it was not run again on a bad input.
+
 Not run or open
 ---------------
 

@@ -565,3 +565,166 @@ released, and the figures of the comparison (cells added, removed, resized and m
 have goals derived from the patch's size. The bench checks bit 46 on every transfer and, in every cycle
 from E1+12 of a reset on, in the word that the port holds (the last transferred word, or 0 before the first
 transfer), on the patched RTL and on both of the ECO's netlists.
+
+Revision B
+----------
+
+Revision B (``gemv_b``) is the 1.12 GHz macro with ECO 1's function in its own build and spare cells for
+later metal-only changes. Its RTL, bench and model are the released files with the ECO 1 patch of
+``eco/``, copied under ``build/revb/src``, and nothing else changes in the RTL. The patched copy is
+synthesized with the released script and laid out afresh by the released stage scripts, with
+``flow/settings_b.tcl`` read after the shared settings. Like ``gemv_fast``, the revision takes its pins
+from ``flow/pins_gemv.tcl`` and the hub's east edge at the released 106.218 um, so the outline, pins, pin
+order, macro places, power grid and clock structure are those of ``gemv`` and ``gemv_eco1``, and it can
+take either one's slot.
+
+Two additions to the released flow serve only the revision and are off for the released levels: a stage
+between global placement and legalization that adds the spare cells (``flow/spares.tcl``), and a step in
+the clock tree stage that moves the core gate's enable gate to the gate (below).
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix rewires spare gates that already stand in the base layers, so the spares have to be of
+the kinds, in the numbers and at the places that a fix in this design would need.
+
+*What a fix needs.* ECO 1's cone was 18 full adders (as three-input XOR), 21 XOR and XNOR gates, six AND-OR
+gates and one inverter. The review table's control findings point to other kinds of fix: a missed term in
+the dispatcher's stealing or an arbiter's grant (NAND, NOR, AOI, OAI), a credit or pointer count of the
+ROB off by one (a full adder and an XOR a bit), an equality compare (XNOR), a clock gate enable that
+opens a cycle late (a flop for the new state bit and a gate), and a fix whose new wire is long or whose
+hold fails (a buffer). A module is one of each of those kinds, and two of the ones a fix uses most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 50
+
+   * - Role
+     - Cell
+     - Count
+     - Serves
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a new state bit (a delayed enable, a sticky flag)
+   * - ``inv_a``, ``inv_b``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, with the NAND and NOR any two-level term
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - a long new wire, or a hold fix
+   * - ``nand_a``, ``nand_b``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - gating terms
+   * - ``nor_a``, ``nor_b``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - gating terms
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 2
+     - a select or an enable with priority
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a two-way mux, as in ECO 1
+   * - ``xor``, ``xnor``
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 2
+     - parity, compare, a count's sum bit
+   * - ``fa``
+     - ``FAx1_ASAP7_75t_L``
+     - 1
+     - a count or pointer bit, a three-input XOR
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the module low
+
+That is 15 cells. The gates are LVT because ECO 1's cone met timing only in LVT, and a metal-only change
+can't change a cell's Vt. The x1 and x2 drives keep the modules small; the buffer is there for a load they
+can't drive.
+
+*Amount.* We place 64 modules, 960 cells, which is 1.9% of the revision's standard cells (about 51,200
+routed). A module covers 1.954 um2 (the cells' Liberty areas), so the spares take 125 um2, 1.5% of the
+routed cell area. At TT, the kit's average leakage over input states is 21.2 nW a module, 1.36 uW in all.
+The gates never switch, since their inputs are tied. The flops sit behind the core gate, which is closed
+in idle, so in idle the spares add their leakage only, against a standard-cell idle power of a few hundred
+microwatts. At full load the 64 flops' clock pins and the tree buffers that drive them switch every cycle.
+The run measures both.
+
+*Reach.* A metal-only fix takes a signal from a logic cell to a spare and the result back, so its new
+wire is about twice the distance to the spare. The spare is an x1 drive, and so at worst is the logic
+cell. At SS an x1 gate of the kit slows by about 6.5 ps a fF (``NAND2x1``, ``NOR2x1`` and ``XOR2x1``
+at 10 ps input slew), and the flow's signal wire has 0.173 fF/um, which gives 1.13 ps a um of wire (the
+wire's own RC adds about 1 ps at 20 um and is left out). We allow the detour 5% of the period, 44.65 ps,
+so each leg is at most 44.65 / (2 x 1.13) = 19.7 um. Every logic cell must have a whole module, every cell
+of it, within 19.7 um (Manhattan, cell centre to cell centre), measured on the routed layout.
+
+*Distribution.* The stage weighs the globally placed logic in bins of 2.7 um (cell area, with the control
+units counted three times: the dispatcher, the ROB, the input stage, reset, power, the banks' arbiters
+and every clock gate). A module's centre may not lie within 5 um of the core's edges, where the pins and
+port buffers are, or within 2 um of a macro. Modules are first placed by a greedy cover: each goes to the
+place that reaches the most uncovered weight within 16.7 um (the reach less 3 um for the module's own
+spread after legalization), until every bin with logic is covered. Each module then serves an equal share
+of the weight, taken from its nearest bins, and the modules left over go where the most weight is still
+unserved. So the modules follow the logic and gather where the control units are, and the stage fails if
+the cover needs more than 64. The cells of a module start in two rows at its centre and are legalized with
+the rest.
+
+*Electrical.*
+
+* Each module has its own tie cell, and every input of its gates and its flop's ``D`` is on the tie's net.
+  Outputs are left open. The gates and the tie cell and its net are ``dont_touch``, so repair neither
+  sizes, buffers nor removes them.
+* The spare flops are scan flops on the core gate's output, so they are leaves under a gate that is closed
+  in idle. They have no reset: a fix that needs one builds it from the unit's reset register and a spare
+  gate. They are left free of ``dont_touch``, since the tree builder refuses such a sink. Their ``SE`` is
+  ``scan_en``, and the stage stitches the chains again by location with them, so every flop of the
+  netlist stays in a chain and no chain ends on a spare. The eight chains grow from 1,154 or 1,155 flops
+  to 1,161 to 1,164.
+* The spares are in place before the clock tree, so the tree is built and balanced with the spare flops.
+* A fix on the core's ungated part (reset, power, the input stage's skid buffer) would need a flop on the
+  free clock. None is provided, since those units are 60 flops and have needed no fix.
+
+*The list.* ``make handoff GRADE=gemv_b`` writes the spare list (each module's place, cells and free
+pins) from the routed DEF, and the committed copy is generated by the same script. The next ECO reads it.
+
+*What it serves.* A fix of a few gates at one place draws on the two to four modules within reach of
+most cells. A fix of ECO 1's size is beyond it: it would need 18 full adders near the ROB's output
+register, where two modules lie within reach. Such a change is still a base-layer ECO.
+
+Reset into the core gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of every level so far has been ``rst_n`` into the core gate's enable (+14.3 ps in run
+011, +12.8 ps after ECO 1), through the gate ``core_enable | ~rst_n`` of the gate wrapper. The port budget
+launches ``rst_n`` 446.5 ps after the registers' mean clock arrival (about 330 ps at SS), and the core
+gate at the root sees its clock 48 ps after the clock pin. So the path has 893 - 27 - 278 - 446.5 = 141
+ps less the gate's enable setup, 49 to 56 ps, for the pin, a port buffer, one gate and about 80 um of wire
+from the south edge to the root. The first two terms are the plan's (the budget is the specification's,
+and the gate stands at the root so that it stops the whole tree).
+
+The wire is where the room went. Global placement puts the core gate and its enable gate beside the
+``rst_n`` pin, next to their only non-clock input. The tree builder then moves the clock gate to the root
+at the centre of the die and leaves the enable gate behind, and repair sizes it up to drive the long wire
+(a ``NAND2x2`` halfway along in the first layouts of revision B, with a 58 ps slew at the enable, which
+also raises the setup time). The fix stands at that cause: in the clock tree stage, after the tree is built
+and before repair, the enable's driver moves beside the clock gate, so the port's buffer drives the long
+wire and the small gate drives a few um. In the flow's routed timing the path went from +15.1 ps to
++33.5 ps (run 016), and it is no longer the worst path. The released levels keep their layouts, so the
+step is off for them.
+
+Checks of revision B
+~~~~~~~~~~~~~~~~~~~~
+
+Every target of the requirements is measured on the revision's routed layout as for the release, with
+sign-off's ``equiv`` against the patched RTL's synthesis and ``rtl`` against the patched RTL. The frozen
+table of ``signoff/gemv_b.toml`` starts from the released ``final.def`` and keeps pins, pin order, outline
+and ports, so the abstract stays the released one. ``scripts/spares.py`` checks on the routed layout that
+every module is whole and tied and that every logic cell has a whole module within 19.7 um, and its
+self-test removes the module nearest the worst-served cell and unties one input, each of which it must
+fail.

@@ -30,6 +30,31 @@ puts "clock gates moved to LVT: $lvt_gates"
 run_hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# ROOT GATE ENABLES
+# The tree builder moves a root gate from its sinks' side to the root, but not
+# the gate that drives its enable. A port's path into a root gate's enable has
+# the least room of any, since the root is clocked long before the registers
+# from whose mean arrival the port budgets count. Where the grade lists such
+# gates, each enable's driver moves beside its gate before repair, so that the
+# port's buffer, not a small gate halfway along, drives the wire from the pin.
+if {[info exists enables_beside_gates]} {
+  set block [ord::get_db_block]
+  foreach gate_name $enables_beside_gates {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "cts: no clock gate $gate_name"
+    }
+    set enable_net [[$gate findITerm ENA] getNet]
+    set drivers [lmap iterm [$enable_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1} {
+      error "cts: the enable of $gate_name has [llength $drivers] drivers"
+    }
+    lassign [$gate getLocation] x y
+    [lindex $drivers 0] setLocation [expr {$x - [[[lindex $drivers 0] getMaster] getWidth]}] $y
+    puts "cts: [[lindex $drivers 0] getName] moved beside $gate_name"
+  }
+}
+
 # PORT BUDGETS ON THE TREE
 # The port delays count from the registers' mean clock arrival from here on.
 set ::clock_tree_built 1

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_gpl
+# A grade with a spare plan places from the stage that added its spare cells.
+load_stage [expr {[info exists spare_module] ? "3_spares" : "3_gpl"}]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 estimate_parasitics -placement
 

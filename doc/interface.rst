@@ -127,8 +127,8 @@ A ROW gives exactly one result. Results leave in the order in which the ROW head
      - ``1'b0``
    * - 46
      - parity
-     - ECO 1: the even parity of the other 63 bits (tag, bit 47, row and sum), so that every word holds
-       an even number of ones. Released builds without ECO 1: ``1'b0`` (see Builds and bit 46)
+     - ECO 1 and revision B: the even parity of the other 63 bits (tag, bit 47, row and sum), so that
+       every word holds an even number of ones. Builds without the parity: ``1'b0`` (see Builds and bit 46)
    * - 45:32
      - row
      - row index from the ROW header
@@ -168,7 +168,8 @@ The output port in every cycle, outside reset:
 Builds and bit 46
 -----------------
 
-Bit 46 of ``r_data`` lets the receiver detect a fault on the result wires. With ECO 1 it is set so that
+Bit 46 of ``r_data`` lets the receiver detect a fault on the result wires. With ECO 1, and in revision B,
+which builds ECO 1's function afresh, it is set so that
 the 64 bits of ``r_data`` hold an even number of ones in every row of the table above, that is in every
 cycle after edge E1+12 of a reset until the next E0. Its value is
 
@@ -179,8 +180,8 @@ cycle after edge E1+12 of a reset until the next E0. Its value is
 so that the XOR of all 64 bits is 0. Bit 46 belongs to its result like every other bit: it is stable with
 the word until the transfer and held with the last transferred word. The value 0 after a reset has no
 ones and keeps the rule. In the cycles after edges E0 to E1+11 ``r_data`` is not specified (see Reset).
-Nothing else changes with ECO 1: the pins, the budgets, the other fields and the progress bounds are
-those of the released builds.
+Nothing else changes with ECO 1 or revision B: the pins, the budgets, the other fields and the progress
+bounds are those of the released builds.
 
 The parity covers the path from the ROB's read port to the receiver's flops. It shows any odd number of
 flipped bits in a word. It does not show an even number, a word that is lost, repeated or out of order,
@@ -198,9 +199,11 @@ or a fault ahead of the ROB's read port, since the parity is formed from the wor
      - 0, as bit 47
    * - ``gemv`` with ECO 1 (1.12 GHz, release 1.2)
      - even parity of the other 63 bits
+   * - ``gemv_b``, revision B (1.12 GHz, release 1.3)
+     - even parity of the other 63 bits
 
 A receiver that checks parity counts the ones in each word it takes, and in the word held while
-``r_valid`` is 0; an odd count is a fault on the way. A receiver of a build without ECO 1 sees bit 46
+``r_valid`` is 0; an odd count is a fault on the way. A receiver of a build without the parity sees bit 46
 at 0 and, where it does not check parity, reads every build alike.
 
 Activation used by a row

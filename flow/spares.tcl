@@ -116,10 +116,11 @@ proc bin_centre {bin} {
 
 # CANDIDATE PLACES
 # A module's centre keeps spare_edge_keepout from the core's edges, where the
-# pins and port buffers are, and spare_macro_keepout from every macro.
+# pins and port buffers are, and spare_macro_keepout from every macro. Centres
+# stand on every other bin.
 set candidates {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
+for {set column 0} {$column < $columns} {incr column 2} {
+  for {set row 0} {$row < $rows} {incr row 2} {
     lassign [bin_centre "$column $row"] x y
     if {$x < $core_x0 + $spare_edge_keepout || $x > $core_x1 - $spare_edge_keepout ||
         $y < $core_y0 + $spare_edge_keepout || $y > $core_y1 - $spare_edge_keepout} {
@@ -140,36 +141,57 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
-# Bins with logic within spare_place_radius of each candidate, nearest first.
+# A bin counts as reached when its far corner lies within spare_place_radius
+# of the module's centre, so every cell in it does.
 set logic_bins [lsort [dict keys $weight]]
-set reach_bins [dict create]
-foreach candidate $candidates {
-  lassign [bin_centre $candidate] cx cy
-  set near {}
-  foreach bin $logic_bins {
-    lassign [bin_centre $bin] x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+set span [expr {int($spare_place_radius / $spare_bin) + 1}]
+set offsets {}
+for {set dx -$span} {$dx <= $span} {incr dx} {
+  for {set dy -$span} {$dy <= $span} {incr dy} {
+    set distance [expr {(abs($dx) + abs($dy) + 1) * $spare_bin}]
     if {$distance <= $spare_place_radius} {
-      lappend near [list $distance $bin]
+      lappend offsets [list $distance $dx $dy]
     }
   }
-  dict set reach_bins $candidate [lmap pair [lsort -real -index 0 $near] {lindex $pair 1}]
+}
+set offsets [lsort -real -index 0 $offsets]
+set reach_bins [dict create]
+proc reach_of {candidate} {
+  if {![dict exists $::reach_bins $candidate]} {
+    lassign $candidate column row
+    set near {}
+    foreach offset $::offsets {
+      set bin "[expr {$column + [lindex $offset 1]}] [expr {$row + [lindex $offset 2]}]"
+      if {[dict exists $::weight $bin]} {
+        lappend near $bin
+      }
+    }
+    dict set ::reach_bins $candidate $near
+  }
+  return [dict get $::reach_bins $candidate]
 }
 
 # COVER
 # Greedy cover: each module goes where it reaches the most uncovered weight,
-# until every bin with logic has a module within the radius.
+# until every bin with logic is reached. Modules whose bins others all reach
+# are then dropped.
 set uncovered [dict create]
 foreach bin $logic_bins {
   dict set uncovered $bin 1
 }
 set centres {}
+proc take {candidate} {
+  lappend ::centres $candidate
+  foreach bin [reach_of $candidate] {
+    dict unset ::uncovered $bin
+  }
+}
 while {[dict size $uncovered] > 0} {
   set best ""
   set best_gain 0.0
   foreach candidate $candidates {
     set gain 0.0
-    foreach bin [dict get $reach_bins $candidate] {
+    foreach bin [reach_of $candidate] {
       if {[dict exists $uncovered $bin]} {
         set gain [expr {$gain + [dict get $weight $bin]}]
       }
@@ -183,12 +205,32 @@ while {[dict size $uncovered] > 0} {
     set left [lindex [dict keys $uncovered] 0]
     error "spares: [dict size $uncovered] bins with logic, such as the one at [bin_centre $left] um, lie beyond $spare_place_radius um of every place a module may take"
   }
-  lappend centres $best
-  foreach bin [dict get $reach_bins $best] {
-    dict unset uncovered $bin
+  take $best
+}
+
+set reached [dict create]
+foreach centre $centres {
+  foreach bin [reach_of $centre] {
+    dict incr reached $bin
+  }
+}
+foreach centre [lreverse $centres] {
+  set needed 0
+  foreach bin [reach_of $centre] {
+    if {[dict get $reached $bin] == 1} {
+      set needed 1
+      break
+    }
+  }
+  if {!$needed} {
+    set centres [lsearch -all -inline -not -exact $centres $centre]
+    foreach bin [reach_of $centre] {
+      dict incr reached $bin -1
+    }
   }
 }
 set cover_count [llength $centres]
+puts "spares: the cover takes $cover_count modules"
 if {$cover_count > $spare_modules} {
   error "spares: the cover needs $cover_count modules, more than the plan's $spare_modules"
 }
@@ -201,7 +243,7 @@ set share [expr {$total_weight / $spare_modules}]
 set unserved $weight
 proc serve {candidate} {
   set left $::share
-  foreach bin [dict get $::reach_bins $candidate] {
+  foreach bin [reach_of $candidate] {
     set taken [expr {min($left, [dict get $::unserved $bin])}]
     dict set ::unserved $bin [expr {[dict get $::unserved $bin] - $taken}]
     set left [expr {$left - $taken}]
@@ -217,8 +259,11 @@ while {[llength $centres] < $spare_modules} {
   set best ""
   set best_gain -1.0
   foreach candidate $candidates {
+    if {$candidate in $centres} {
+      continue
+    }
     set gain 0.0
-    foreach bin [dict get $reach_bins $candidate] {
+    foreach bin [reach_of $candidate] {
       set gain [expr {$gain + [dict get $unserved $bin]}]
     }
     if {$gain > $best_gain} {
@@ -231,16 +276,80 @@ while {[llength $centres] < $spare_modules} {
 }
 
 # MODULES
-# The cells of a module start in two rows around its centre; legalization
-# then finds them sites nearby. Gates and the tie cell are dont_touch; the flop
-# is left free, since the tree builder refuses a dont_touch sink.
+# A module takes two abutting rows of free sites at its centre and is FIXED
+# there, so legalization moves the logic around it and the module keeps its
+# shape. Gates and the tie cell are dont_touch; the flop is left free, since
+# the tree builder refuses a dont_touch sink.
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
 set row_origin [$core yMin]
 set row_orients [dict create]
+set row_spans [dict create]
 foreach row [$block getRows] {
-  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+  set y [lindex [$row getOrigin] 1]
+  dict set row_orients $y [$row getOrient]
+  set box [$row getBBox]
+  dict lappend row_spans $y [list [$box xMin] [$box xMax]]
 }
+
+# Sites taken by fixed cells (the taps), and by the modules as they are placed
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_span {y x0 x1} {
+  if {![dict exists $::row_spans $y]} {
+    return 0
+  }
+  set inside 0
+  foreach span [dict get $::row_spans $y] {
+    if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  if {[dict exists $::taken $y]} {
+    foreach span [dict get $::taken $y] {
+      if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Cells of one row of a module, packed from the left edge past any tap in the
+# way; empty when the row needs more than a micron beyond the cells' widths.
+proc pack_row {y left widths} {
+  set slack [expr {[[ord::get_db_block] getDefUnits] * 1.0}]
+  set cursor $left
+  set places {}
+  foreach width $widths {
+    while {![free_span $y $cursor [expr {$cursor + $width}]]} {
+      set cursor [expr {$cursor + $::site_width}]
+      if {$cursor - $left > [lsum $widths] + $slack} {
+        return {}
+      }
+    }
+    lappend places $cursor
+    set cursor [expr {$cursor + $width}]
+  }
+  if {$cursor - $left > [lsum $widths] + $slack} {
+    return {}
+  }
+  return $places
+}
+
+proc lsum {values} {
+  return [tcl::mathop::+ 0 {*}$values]
+}
+
 set report [open $pnr_dir/3_spares.rpt w]
 puts $report "# Spare modules placed at the end of global placement: index, centre (um), cells as role:name:master."
 puts $report [format "# %d modules: %d for the cover of %.1f um, %d by share; %d logic cells weighed" \
@@ -279,33 +388,44 @@ foreach centre $centres {
     lappend cells [list $role $inst]
   }
 
-  # Two rows, the first half of the cells in the lower one.
+  # Two rows, the first half of the cells in the lower one, at the left edge
+  # nearest the wanted one where both rows fit.
   set half [expr {([llength $cells] + 1) / 2}]
-  set width(0) 0
-  set width(1) 0
-  set k 0
-  foreach cell $cells {
-    set line [expr {$k < $half ? 0 : 1}]
-    set width($line) [expr {$width($line) + [[[lindex $cell 1] getMaster] getWidth]}]
-    incr k
+  set widths(0) [lmap cell [lrange $cells 0 [expr {$half - 1}]] {[[lindex $cell 1] getMaster] getWidth}]
+  set widths(1) [lmap cell [lrange $cells $half end] {[[lindex $cell 1] getMaster] getWidth}]
+  set base_row [expr {round(($cy * $dbu - $row_origin) / double($row_height)) - 1}]
+  set base_y [expr {$row_origin + $base_row * $row_height}]
+  set wide [expr {max([lsum $widths(0)], [lsum $widths(1)])}]
+  set wanted [expr {round(($cx * $dbu - $wide / 2.0 - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+  set places {}
+  for {set step 0} {$step < 100 && $places eq ""} {incr step} {
+    foreach sign {1 -1} {
+      set left [expr {$wanted + $sign * $step * $site_width}]
+      set lower [pack_row $base_y $left $widths(0)]
+      set upper [pack_row [expr {$base_y + $row_height}] $left $widths(1)]
+      if {$lower ne "" && $upper ne ""} {
+        set places [concat $lower $upper]
+        break
+      }
+    }
   }
-  set base_row [expr {round(([snap $cy 0.001] * $dbu - $row_origin) / double($row_height)) - 1}]
+  if {$places eq ""} {
+    error "spares: no free sites for module $index near ($cx, $cy) um"
+  }
   set k 0
-  set offset(0) 0
-  set offset(1) 0
   set listing {}
   foreach cell $cells {
     lassign $cell role inst
     set line [expr {$k < $half ? 0 : 1}]
-    set x0 [expr {round(($cx * $dbu - $width($line) / 2.0) / $site_width) * $site_width + $offset($line)}]
-    set y0 [expr {$row_origin + ($base_row + $line) * $row_height}]
-    $inst setLocation $x0 $y0
+    set y0 [expr {$base_y + $line * $row_height}]
+    set x0 [lindex $places $k]
+    dict lappend taken $y0 [list $x0 [expr {$x0 + [[$inst getMaster] getWidth]}]]
     $inst setOrient [dict get $row_orients $y0]
-    $inst setPlacementStatus PLACED
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus FIRM
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
-    set offset($line) [expr {$offset($line) + [[$inst getMaster] getWidth]}]
     lappend listing "$role:[$inst getName]:[[$inst getMaster] getName]"
     incr k
     incr spare_cells

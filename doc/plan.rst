@@ -593,7 +593,7 @@ gates and one inverter. The review table's control findings point to other kinds
 the dispatcher's stealing or an arbiter's grant (NAND, NOR, AOI, OAI), a credit or pointer count of the
 ROB off by one (a full adder and an XOR a bit), an equality compare (XNOR), a clock gate enable that
 opens a cycle late (a flop for the new state bit and a gate), and a fix whose new wire is long or whose
-hold fails (a buffer). A module is one of each of those kinds, and two of the ones a fix uses most:
+hold fails (a buffer). A module is one of each of those kinds, and two inverters:
 
 .. list-table::
    :header-rows: 1
@@ -615,13 +615,13 @@ hold fails (a buffer). A module is one of each of those kinds, and two of the on
      - ``BUFx4_ASAP7_75t_L``
      - 1
      - a long new wire, or a hold fix
-   * - ``nand_a``, ``nand_b``
+   * - ``nand``
      - ``NAND2x1_ASAP7_75t_L``
-     - 2
+     - 1
      - gating terms
-   * - ``nor_a``, ``nor_b``
+   * - ``nor``
      - ``NOR2x1_ASAP7_75t_L``
-     - 2
+     - 1
      - gating terms
    * - ``aoi22``, ``oai22``
      - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
@@ -644,13 +644,17 @@ hold fails (a buffer). A module is one of each of those kinds, and two of the on
      - 1
      - holds every input of the module low
 
-That is 15 cells. The gates are LVT because ECO 1's cone met timing only in LVT, and a metal-only change
-can't change a cell's Vt. The x1 and x2 drives keep the modules small; the buffer is there for a load they
-can't drive.
+That is 13 cells. The first plan had two NAND and two NOR gates a module and 64 modules; the cover below
+needed 80 modules, so the module lost one of each and the count rose. The gates are LVT because ECO 1's
+cone met timing only in LVT, and a metal-only change can't change a cell's Vt. The x1 and x2 drives keep
+the modules small; the buffer is there for a load they can't drive. The full adder's outputs are inverted
+(``SN``, ``CON``) and slow (about 21 ps/fF on ``SN`` at SS), so a fix takes them through an inverter of
+the module before any long wire.
 
-*Amount.* We place 64 modules, 960 cells, which is 1.9% of the revision's standard cells (about 51,200
-routed). A module covers 1.954 um2 (the cells' Liberty areas), so the spares take 125 um2, 1.5% of the
-routed cell area. At TT, the kit's average leakage over input states is 21.2 nW a module, 1.36 uW in all.
+*Amount.* We place 88 modules, 1,144 cells, which is 2.2% of the revision's 50,945 standard cells (run
+016). A module covers 1.779 um2 (the cells' Liberty areas), so the spares take 157 um2, 1.9% of the
+routed cell area. At TT, the kit's average leakage over input states is 19.5 nW a module, 1.72 uW in all.
+The spares carry no present function; they are there only for a later fix.
 The gates never switch, since their inputs are tied. The flops sit behind the core gate, which is closed
 in idle, so in idle the spares add their leakage only, against a standard-cell idle power of a few hundred
 microwatts. At full load the 64 flops' clock pins and the tree buffers that drive them switch every cycle.
@@ -658,22 +662,31 @@ The run measures both.
 
 *Reach.* A metal-only fix takes a signal from a logic cell to a spare and the result back, so its new
 wire is about twice the distance to the spare. The spare is an x1 drive, and so at worst is the logic
-cell. At SS an x1 gate of the kit slows by about 6.5 ps a fF (``NAND2x1``, ``NOR2x1`` and ``XOR2x1``
-at 10 ps input slew), and the flow's signal wire has 0.173 fF/um, which gives 1.13 ps a um of wire (the
-wire's own RC adds about 1 ps at 20 um and is left out). We allow the detour 5% of the period, 44.65 ps,
-so each leg is at most 44.65 / (2 x 1.13) = 19.7 um. Every logic cell must have a whole module, every cell
-of it, within 19.7 um (Manhattan, cell centre to cell centre), measured on the routed layout.
+cell (the flow uses no drive below x1). At SS an x1 gate of the kit slows by about 6.5 ps a fF
+(``NAND2x1``, ``NOR2x1`` and ``XOR2x1`` at 10 ps input slew), and the flow's signal wire has 0.173 fF/um,
+which gives 1.13 ps a um of wire. The reach was first set from the wire alone: 5% of the period, 44.65
+ps, gives 44.65 / (2 x 1.13) = 19.7 um a leg. The review added the spare's input pin (about 1 fF) and
+the slower edge that the load passes on (about 11 ps of slew a fF, of which the next gate pays about a
+quarter). With them a leg of 19.7 um costs 9.25 ps/fF x (3.41 + 1.0) fF = 40.8 ps, and the detour 81.6 ps,
+9.1% of the period. We kept the reach at 19.7 um and measured what that costs: in the routed layout of
+run 016b, 91.4% of the logic cells (97.8% of the control units' cells) have 81.6 ps of setup slack at
+SS, and 99.0% have 44.65 ps. Every logic cell must have a whole module, every cell of it, within 19.7 um
+(Manhattan, cell centre to cell centre), measured on the routed layout.
 
-*Distribution.* The stage weighs the globally placed logic in bins of 2.7 um (cell area, with the control
-units counted three times: the dispatcher, the ROB, the input stage, reset, power, the banks' arbiters
-and every clock gate). A module's centre may not lie within 5 um of the core's edges, where the pins and
-port buffers are, or within 2 um of a macro. Modules are first placed by a greedy cover: each goes to the
-place that reaches the most uncovered weight within 16.7 um (the reach less 3 um for the module's own
-spread after legalization), until every bin with logic is covered. Each module then serves an equal share
-of the weight, taken from its nearest bins, and the modules left over go where the most weight is still
-unserved. So the modules follow the logic and gather where the control units are, and the stage fails if
-the cover needs more than 64. The cells of a module start in two rows at its centre and are legalized with
-the rest.
+*Distribution.* The stage weighs the globally placed logic in bins of 1.35 um (cell area, with the
+control units counted three times: the dispatcher, the ROB, the input stage, reset, power, the banks'
+arbiters and every clock gate). A module's centre stands on a 2.7 um grid, not within 5 um of the core's
+edges, where the pins and port buffers are, or within 2 um of a macro. A bin counts as reached when its
+far corner lies within 17.2 um of a module's centre: the reach less 2.5 um for the module's own half
+width (the farthest cell centre lies about 1.9 um from the module's centre) and for cells that repair
+and the tree add later. A greedy cover places a module where it reaches the most unreached weight until
+every bin with logic is reached (80 modules), and drops any module whose bins others all reach. Each
+module then serves an equal share of the weight from its nearest bins, and the 8 modules left over go
+where the most weight is still unserved, which put them beside the input stage. The stage fails if the
+cover needs more than 88. Each module's cells are packed into two abutting rows at its centre, past any
+tap cell in the way, and are fixed there, so legalization moves the logic around them and no module
+spreads. The first layouts left the modules to legalization and measured the reach from bin centres: the
+routed reach was 20.6 um, with 91 cells beyond it (run 016b).
 
 *Electrical.*
 
@@ -687,15 +700,25 @@ the rest.
   netlist stays in a chain and no chain ends on a spare. The eight chains grow from 1,154 or 1,155 flops
   to 1,161 to 1,164.
 * The spares are in place before the clock tree, so the tree is built and balanced with the spare flops.
-* A fix on the core's ungated part (reset, power, the input stage's skid buffer) would need a flop on the
-  free clock. None is provided, since those units are 60 flops and have needed no fix.
+  Their clock arrives within -13.9 to +10.4 ps of the median arrival at the flops within reach of each
+  (run 016b, SS), so a spare flop joins its neighbours' timing. A flop that must hold while its unit's gate
+  is closed takes the module's ``ao22`` as its load mux.
+* A fix on the core's ungated part (reset, power, the input stage's skid buffer, and the core gate's own
+  enable) would need a flop on the free clock. None is provided; such a fix is a base-layer change.
 
 *The list.* ``make handoff GRADE=gemv_b`` writes the spare list (each module's place, cells and free
-pins) from the routed DEF, and the committed copy is generated by the same script. The next ECO reads it.
+pins) from the routed DEF, and the committed copy (``doc/gemv_b_spares.txt``) is generated by the same
+script. The next ECO reads it. The database refuses to reconnect a pin of a ``dont_touch`` cell or of a
+``dont_touch`` net (ODB-0369, ODB-0370, ODB-0372, tried on revision B's routed database), so the ECO
+clears ``dont_touch`` on the spares it uses and on their tie nets first, keeps the base layers by a frozen
+table with ``base_layers`` whose start is revision B's ``final.def``, and repairs antennas by layer
+changes only, since a diode would be a new cell.
 
-*What it serves.* A fix of a few gates at one place draws on the two to four modules within reach of
-most cells. A fix of ECO 1's size is beyond it: it would need 18 full adders near the ROB's output
-register, where two modules lie within reach. Such a change is still a base-layer ECO.
+*What it serves.* A fix of a few gates at one place draws on the modules within reach, three or more for
+most cells. A fix that re-forms a 6- or 7-bit count needs as many full adders at one place, and a fix in
+a replicated unit (a lane, a bank's arbiter) is made once for each copy. A fix of ECO 1's size is beyond
+the spares: it would need 18 full adders near the ROB's output register. Such changes stay base-layer
+ECOs.
 
 Reset into the core gate
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -715,8 +738,11 @@ at the centre of the die and leaves the enable gate behind, and repair sizes it 
 also raises the setup time). The fix stands at that cause: in the clock tree stage, after the tree is built
 and before repair, the enable's driver moves beside the clock gate, so the port's buffer drives the long
 wire and the small gate drives a few um. In the flow's routed timing the path went from +15.1 ps to
-+33.5 ps (run 016), and it is no longer the worst path. The released levels keep their layouts, so the
-step is off for them.
++33.5 ps (run 016b). In the final layout (run 016), whose spares moved the placement, repair routed
+``rst_n`` through an inverter that the ROB's reset shares before the enable gate, and the path has +15.8
+ps in the flow's timing, with the enable gate beside the clock gate as planned. The step removes the
+wire cost that it aims at, but not the buffering that repair chooses on the rest of the net. The released
+levels keep their layouts, so the step is off for them.
 
 Checks of revision B
 ~~~~~~~~~~~~~~~~~~~~
@@ -725,6 +751,7 @@ Every target of the requirements is measured on the revision's routed layout as 
 sign-off's ``equiv`` against the patched RTL's synthesis and ``rtl`` against the patched RTL. The frozen
 table of ``signoff/gemv_b.toml`` starts from the released ``final.def`` and keeps pins, pin order, outline
 and ports, so the abstract stays the released one. ``scripts/spares.py`` checks on the routed layout that
-every module is whole and tied and that every logic cell has a whole module within 19.7 um, and its
-self-test removes the module nearest the worst-served cell and unties one input, each of which it must
-fail.
+every module is whole and tied, that the spare flops hang on the core gate and on the chains, and that
+every logic cell has a whole module within 19.7 um. Its self-test removes the module nearest the
+worst-served cell and unties one input, and counts each as caught only where it adds a fault that the
+checked layout does not have.

@@ -714,8 +714,8 @@ clears ``dont_touch`` on the spares it uses and on their tie nets first, keeps t
 table with ``base_layers`` whose start is revision B's ``final.def``, and repairs antennas by layer
 changes only, since a diode would be a new cell.
 
-*What it serves.* A fix of a few gates at one place draws on the modules within reach, three or more for
-most cells. A fix that re-forms a 6- or 7-bit count needs as many full adders at one place, and a fix in
+*What it serves.* A fix of a few gates at one place draws on the modules within reach, about three for
+most cells (2.9 on average in run 016). A fix that re-forms a 6- or 7-bit count needs as many full adders at one place, and a fix in
 a replicated unit (a lane, a bank's arbiter) is made once for each copy. A fix of ECO 1's size is beyond
 the spares: it would need 18 full adders near the ROB's output register. Such changes stay base-layer
 ECOs.

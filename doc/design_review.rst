@@ -6,8 +6,9 @@ Rows 1 to 18 come from that first review, and rows 19 to 21 from a second review
 to 29 come from a review of the plan as changed for 10 lanes, rows 30 to 32 from faults that the bench, the
 gate-level simulation and the scan shift simulation found in the design, and rows 33 to 36 from a review of
 the change to three slice registers. Rows 37 to 41 come from a review of the plan as changed for the
-1.2 GHz grade, and rows 42 to 56 from a review of the specification change and plan of ECO 1 (parity on
-``r_data[46]``). Each fix
+1.2 GHz grade, rows 42 to 56 from a review of the specification change and plan of ECO 1 (parity on
+``r_data[46]``), and rows 57 to 77 from a review of the plan of revision B (spare cells and the reset path
+into the core gate). Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -395,3 +396,108 @@ with ``+seed=N``.
      - note
      - The text now says that bit 46 belongs to its word, stable and held with it.
      - specification (Builds and bit 46)
+   * - 57
+     - The reach was derived from the wire alone; the spare's input pin and the slower edge it passes on were left out, and the full adder's sum output is far weaker than an x1 gate.
+     - serious
+     - The derivation now counts the pin and the slew: a 19.7 um detour costs 81.6 ps at SS (9.1% of the period), and 91.4% of logic cells have that slack. The full adder's inverted outputs go through a module inverter before a long wire. The reach stays 19.7 um. The flow uses no drive below x1 (the thin cells are not used), so the weaker drivers named do not occur.
+     - run 016b (slack of every logic cell's output at SS); plan (Spare cells)
+   * - 58
+     - Spare flops hang directly on the core gate, one gating level above the unit flops that a fix would join, so they could be clocked up to 100 ps early.
+     - serious
+     - Measured: the tree balances every sink, and each spare flop's clock arrives within -13.9 to +10.4 ps of the median of the flops within reach. A flop that must hold uses the module's AO22 as its load mux.
+     - run 016b (clock arrival of every flop at SS)
+   * - 59
+     - A module cannot hold a fix that re-forms a 6- or 7-bit count, a fix in a replicated unit needs eight sets, and two modules reached the ROB's output register.
+     - serious
+     - Partly taken: 88 modules now, about three within reach of a logic cell on average. The plan states that such fixes, and one of ECO 1's size, remain base-layer ECOs. No census of likely fixes was made.
+     - plan (Spare cells, What it serves); open
+   * - 60
+     - The cover measured from bin centres and allowed 3 um for a module's spread, so its margin was spent twice, and cells added after the stage were not in it.
+     - serious
+     - Confirmed by the routed check (20.6 um, 91 cells beyond). The cover now tests each bin's far corner on 1.35 um bins, allows 2.5 um for the module and later cells, and the modules are packed and fixed so that they keep their shape. Routed reach 17.4 um, 0 cells beyond.
+     - runs 016b and 016 (scripts/spares.py on the routed layout)
+   * - 61
+     - A metal-only change holds only if a rebuild reproduces the base layers, and the next ECO's use of the list, including dont_touch, is not defined.
+     - serious
+     - The layout rebuilds to the same final.def from a clean checkout (release 1.3). The plan gives the next ECO's steps: clear dont_touch on the spares and tie nets it uses (the database refuses otherwise, ODB-0369/0370/0372, tried), frozen base_layers from revision B's final.def, antennas by layer changes only.
+     - run 017 (rebuild); plan (Spare cells, The list)
+   * - 62
+     - Nothing performs a metal-only fix, so the revision's purpose is untested.
+     - serious
+     - Not done in this revision: a rehearsal of a fix on the spares is the first step of the next ECO. Listed as open.
+     - open
+   * - 63
+     - Five percent of the period is more than the slack of the paths the composition targets.
+     - moderate
+     - The allowance is now stated as what the reach costs (81.6 ps) and measured against the slack of every logic cell: 97.8% of the control units' cells have it. Cells with less need a closer spare or a base-layer change.
+     - run 016b
+   * - 64
+     - The count of 64 was not derived, and the cover could take all of it.
+     - moderate
+     - The count now follows the cover: 80 modules for the cover and 8 by share, 88 in all; the stage prints the cover's count and fails if it exceeds the plan's.
+     - run 016 (3_spares.rpt)
+   * - 65
+     - No spare flop runs on the free clock, where the reviewed control hazards and the core gate's enable are.
+     - moderate
+     - Not taken: a fix in the ungated units is a base-layer change, as the plan states.
+     - plan (Spare cells, Electrical)
+   * - 66
+     - Spares go in without room and are not held in place, so legalization can split a module.
+     - moderate
+     - Each module is packed into two rows of free sites and fixed; legalization moves the logic around it.
+     - run 016 (module boxes in doc/gemv_b_spares.txt)
+   * - 67
+     - Manhattan reach ignores routing congestion around the modules.
+     - moderate
+     - Not measured; the global route had no overflow. Listed as open for the next ECO's rehearsal.
+     - open
+   * - 68
+     - A metal-only change has no diode for antenna repair.
+     - moderate
+     - The plan says the next ECO repairs antennas by layer changes only; the kit has no antenna rules in sign-off.
+     - plan (Spare cells, The list)
+   * - 69
+     - CI does not see the spares or the restitched chains.
+     - moderate
+     - Not taken: CI runs the released flow to placement; revision B's layout, the spare check and the scan shift run in make signoff, as the README says.
+     - make signoff GRADE=gemv_b
+   * - 70
+     - The reset fix covers one gate, and its gain depends on how repair buffers the rest of rst_n.
+     - moderate
+     - Confirmed: in the final layout repair shares an inverter with the ROB's reset and the path has +15.8 ps (flow), against +33.5 ps in run 016b. Every rst_n endpoint was reported; the other gates and flops have 46 ps or more. Placing the root before global placement was not tried.
+     - run 016b (rst_n endpoints at SS and FF); run 016
+   * - 71
+     - The spare check's self-test could fail on a correct layout, and the check missed several bad cases.
+     - moderate
+     - The self-test counts a bad copy as caught only where it adds a fault; the check also traces each spare flop's clock to the core gate, SE to scan_en and SI and QN to the chains. Keep-outs and dont_touch are not checked by it.
+     - scripts/spares.py --self-test in make signoff-checks
+   * - 72
+     - The reset budget's arithmetic did not close and named the wrong setup arc.
+     - minor
+     - The plan now takes the figures from the routed path report of the final layout.
+     - plan (Reset into the core gate)
+   * - 73
+     - One tie cell drives up to 31 inputs under dont_touch.
+     - minor
+     - Sign-off's electrical check passes (fanout and capacitance).
+     - run 016
+   * - 74
+     - BUFx4 is a poor hold fix.
+     - minor
+     - Not changed: an inverter pair gives about the same delay; the buffer is for long wires.
+     - none
+   * - 75
+     - The cell count moves further from the requirement's figure without a written reason.
+     - minor
+     - The plan and README give the spares' count and share and say they carry no present function.
+     - README (targets table)
+   * - 76
+     - Chain lengths and the shift hold across gating depths are not stated as checked.
+     - minor
+     - The scan shift simulation runs through every chain of revision B; shift hold is in sign-off's slack check.
+     - make signoff-checks GRADE=gemv_b; run 016
+   * - 77
+     - Revision B takes the slot's abstract, but its timing views differ from the release's.
+     - minor
+     - The integration notes say the top level balances to revision B's own Liberty views.
+     - integration notes (Revision B)

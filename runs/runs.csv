@@ -21,3 +21,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 014c,2026-12-23,uncommitted,ECO stage (flow timing),-79.6,-94.1,24.3,0,0,-,49524,ECO 1: inputs moved to the nearest copy and cells started at their pins' mean place; 9 levels behind the tag trunk (014-eco1.rst)
 014,2026-12-23,01a65d0,sign-off (whole),12.8,0.0,10.5,0,0,8096,49524,ECO 1 with the cone in LVT: SIGNOFF PASS with record; 46 added 3 removed 0 moved 0 resized 372 nets rerouted (014-eco1.rst)
 015,2026-12-23,6a5e9ea,sign-off (whole and release),12.8,0.0,10.5,0,0,8096,49524,release 1.2 from a clean checkout: make signoff for both grades and ECO 1 SIGNOFF PASS (layouts as runs 011 012 014) and gemv_eco1 --release SIGNOFF PASS (015-release-1.2.rst)
+016a,2026-12-23,uncommitted,route (flow timing),15.1,0.0,11.2,0,0,-,-,revision B: 64 spare modules of 15 cells; rst_n into the core gate worst (016-revision-b.rst)
+016b,2026-12-23,ba0031e,sign-off (whole; record missing),34.3,0.0,10.5,0,0,8263,-,revision B: core gate's enable gate moved to the root; spare reach 20.6 um FAIL (91 cells) (016-revision-b.rst)
+016,2026-12-23,4cd0dba,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,revision B: 88 fixed modules of 13 cells; reach 17.4 um; SIGNOFF PASS with record (016-revision-b.rst)

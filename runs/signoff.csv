@@ -16,6 +16,23 @@ gemv,setup_slack_ns,0.014315
 gemv,synth_cells,38143
 gemv,timed_endpoints,49305
 gemv,wire_length_um,574485
+gemv_b,bench_cycles_per_row,9.94
+gemv_b,bench_idle_end_ns,11187
+gemv_b,bench_idle_start_ns,9401
+gemv_b,bench_load_end_ns,9320
+gemv_b,bench_load_start_ns,647
+gemv_b,cell_area_um2,8264.45
+gemv_b,core_area_um2,21747.6
+gemv_b,die_area_um2,23051.4
+gemv_b,excepted_endpoints,0
+gemv_b,exceptions,1
+gemv_b,hold_slack_ns,0.01001
+gemv_b,period_ns,0.893
+gemv_b,power_mw,56.8756
+gemv_b,setup_slack_ns,0.020561
+gemv_b,synth_cells,38375
+gemv_b,timed_endpoints,49571
+gemv_b,wire_length_um,576372
 gemv_eco1,bench_cycles_per_row,9.94
 gemv_eco1,bench_idle_end_ns,11187
 gemv_eco1,bench_idle_start_ns,9401

@@ -12,6 +12,16 @@ released routed layout.
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
 
+## Revision B (open)
+
+Revision B, `GRADE=gemv_b`, is the 1.12 GHz macro with ECO 1's parity in its own build and 88 modules of
+spare cells (1,144 cells, 2.2%) for later metal-only fixes, in the released outline and pins. Its whole
+sign-off run on commit `4cd0dba` ended in SIGNOFF PASS (29 checks, setup +20.6 ps, hold +10.0 ps, run
+016), the project's own checks pass, and every logic cell has a whole spare module within 17.4 um (limit
+19.7 um, `scripts/spares.py`). Open: release 1.3 (clean-checkout run and `--release`), the hand-off and
+integration sections for revision B, and a rehearsal of a metal-only fix. See `doc/plan.rst` (Revision B)
+and `runs/016-revision-b.rst`.
+
 ## Release 1.2
 
 Release 1.2 is commit `6a5e9ea` (tag `release-1.2`). It adds ECO 1 and changes neither grade's RTL, bench,

@@ -657,7 +657,7 @@ routed cell area. At TT, the kit's average leakage over input states is 19.5 nW 
 The spares carry no present function; they are there only for a later fix.
 The gates never switch, since their inputs are tied. The flops sit behind the core gate, which is closed
 in idle, so in idle the spares add their leakage only, against a standard-cell idle power of a few hundred
-microwatts. At full load the 64 flops' clock pins and the tree buffers that drive them switch every cycle.
+microwatts. At full load the 88 flops' clock pins and the tree buffers that drive them switch every cycle.
 The run measures both.
 
 *Reach.* A metal-only fix takes a signal from a logic cell to a spare and the result back, so its new
@@ -698,7 +698,7 @@ routed reach was 20.6 um, with 91 cells beyond it (run 016b).
   gate. They are left free of ``dont_touch``, since the tree builder refuses such a sink. Their ``SE`` is
   ``scan_en``, and the stage stitches the chains again by location with them, so every flop of the
   netlist stays in a chain and no chain ends on a spare. The eight chains grow from 1,154 or 1,155 flops
-  to 1,161 to 1,164.
+  to 1,164 to 1,167 (run 016).
 * The spares are in place before the clock tree, so the tree is built and balanced with the spare flops.
   Their clock arrives within -13.9 to +10.4 ps of the median arrival at the flops within reach of each
   (run 016b, SS), so a spare flop joins its neighbours' timing. A flop that must hold while its unit's gate

@@ -86,8 +86,7 @@ Findings of the review of ECO 1
 Not run or open
 ---------------
 
-* Release 1.3 was not made: the clean-checkout ``make signoff GRADE=gemv_b`` and the ``--release``
-  run are still to do, and the released levels were rebuilt in the working tree (``gemv`` and
-  ``gemv_fast`` to their released ``final.def``), not from a clean checkout.
+* Release 1.3 was not made in this run; run 017 made it from a clean checkout, with the released levels
+  rebuilt there as well.
 * No metal-only fix was rehearsed on the spares. Hand-off section and integration notes for revision B
   are still to write.

@@ -6,7 +6,8 @@ below comes from the release run (run 011 in the run table): ``make signoff`` on
 commit, which rebuilt the layout, ran the whole sign-off command and the project's own checks, followed by
 ``signoff run signoff/gemv.toml --release``. Figures that involve the two SRAM macros rest on their
 typical-only models and are estimates. The views and how to use them are in the integration notes. The
-1.2 GHz grade, ``gemv_fast``, and ECO 1 have sections of their own below, with the same figures from their runs.
+1.2 GHz grade, ``gemv_fast``, ECO 1 and revision B have sections of their own below, with the same figures
+from their runs.
 
 Timing
 ------
@@ -272,6 +273,98 @@ TT and 9.6 ps at FF.
    * - Coverage, mutants
      - 100% of lines and branches; 28 of 30 and 19 of 20 caught, the survivors 11, 27 and 105 as released
 
+Revision B
+----------
+
+Revision B (``gemv_b``) is the 1.12 GHz macro with ECO 1's function built afresh, from synthesis of the
+patched RTL through routing, into the released outline, pins, macro places, power grid and clock
+structure, and with 88 spare-cell modules for later metal-only fixes. Its figures come from run 016:
+``make layout GRADE=gemv_b`` (``final.def`` sha256 ``c331d570...``), its whole sign-off run with
+``--record``, which ended in SIGNOFF PASS (29 passed), and ``make signoff-checks GRADE=gemv_b``. Release
+1.3 (commit ``f0b12c3``, run 017) rebuilt the same layout from a clean checkout, and its whole sign-off
+run (30 passed, with ``record``), its own checks and ``signoff run signoff/gemv_b.toml --release`` ended
+in SIGNOFF PASS with the same figures. Its synthesis equals ECO 1's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (893 ps)
+     - +20.6
+     - +133.9
+     - +192.0
+   * - hold, ``func``
+     - +25.7
+     - +17.5
+     - +10.0
+   * - setup, ``shift`` (5 ns)
+     - +2,053.0
+     - +2,346.4
+     - +2,506.4
+   * - hold, ``shift``
+     - +25.7
+     - +17.5
+     - +10.0
+
+* Setup, ``func``, SS: a lane's 8x8 multiply, ``gen_lane[0].u_lane.operand_act[2]`` to ``product[14]``,
+  +20.6 ps. The ``rst_n`` path into the core clock gate's enable, worst in ECO 1 at +12.8 ps, is worst at
+  TT (+133.9 ps) and FF (+192.0 ps) and no longer at SS. Output setup: +150.9 ps to ``scan_out[1]``.
+* Hold, FF: a scan hop from the spare flop ``spare_76_flop`` to ``gen_bank[6].u_bank.access_data[4]``,
+  +10.0 ps. Output hold: +58.3 ps at ``r_data[23]``.
+
+Clock insertion delay to the registers is 295.4 ps at SS, 214.1 ps at TT and 168.7 ps at FF (released
+299.5, 216.8 and 171.1 ps), with 38.1 ps of skew and 33.2 ps of slew at TT. The 353 port registers of
+``func`` lie within 11.9 ps of their mean arrival at SS, 8.7 ps at TT and 8.2 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run 016
+   * - Frozen against the released layout
+     - pins, pin order, outline and ports unchanged (sign-off's ``frozen``); LEF outline and pins equal to
+       the released LEF (``compare_lef.py``), obstructions differ on 10 of 13 layers
+   * - Spare cells
+     - 88 modules of 13 cells (scan flop, 2 INVx2, BUFx4, NAND2, NOR2, AOI22, OAI22, AO22, XOR2, XNOR2,
+       FAx1 and the module's own tie-low cell): 1,144 cells, 2.2% of the standard cells. Every logic cell
+       has a module within 17.4 um (limit 19.7 um; median 9.3 um, 99th percentile 16.1 um), on average 2.9
+       modules within reach
+   * - Vt mix (cells)
+     - 0% SLVT, 40.6% LVT, 59.4% RVT
+   * - Total power, sustained workload
+     - 56.9 mW at TT (38.6 mW in the SRAM macros, estimate), 0.7 mW above ECO 1, of which 0.5 mW in
+       the clock network (4.92 against 4.41 mW: a new tree, which also clocks the 88 spare flops)
+   * - Idle power ratio
+     - 1.29%: standard cells draw 0.236 mW idle against 18.32 mW in the sustained workload (TT, routed
+       netlist with its extracted parasitics, SRAMs left out)
+   * - Static IR drop
+     - VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV)
+   * - Cycles per row
+     - 9.94 (``workload`` and ``sustained6``), 11.66 (``tokens3``, the worst)
+   * - Cells
+     - 50,945 routed (taps and fill aside), among them 1,144 spares; 38,375 after synthesis; 9,238
+       functional flops and 88 spare flops; 52.5% utilization
+   * - Scan
+     - 8 chains of 1,164 to 1,167 flops with the spare flops stitched in; the order is revision B's own.
+       The shift simulation passes through every chain of the routed netlist
+   * - Four-state run
+     - passes on the routed netlist
+   * - DRC and LVS
+     - 0 violations on 51 of 252 windows; 0 shorts, 0 of 51,646 nets open
+   * - Equivalence
+     - sign-off's ``equiv``: routed netlist equal to the patched RTL's synthesis in full (9,334 of 9,334
+       register next states). The project's job: the placed and the routed netlist equal to the patched
+       RTL
+   * - Bench
+     - 12 runs pass on the patched RTL and, in ``gatesim``, on both netlists
+   * - Coverage, mutants
+     - 100% of lines and branches; 28 of 30 and 19 of 20 caught, the survivors 11, 27 and 105 as released
+
 Compare points left to random runs
 ----------------------------------
 
@@ -295,9 +388,13 @@ proof:
    * - ECO 1 (runs 014, 015)
      - 872 of 9,238
      - the same kinds, and ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``
+   * - revision B (run 016)
+     - 817 of 9,334 (sign-off's count, spare flops included)
+     - the same kinds, and ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``; no spare flop
 
-For ECO 1 the two changed registers are also proved: sign-off's ``equiv`` takes the routed netlist to the
-patched synthesis, and the project's equivalence job takes that to the patched RTL.
+For ECO 1 and revision B the two changed registers are also proved: sign-off's ``equiv`` takes the routed
+netlist to the patched synthesis, and the project's equivalence job takes that (and, for revision B, the
+placed and routed netlists) to the patched RTL.
 
 Not run, estimated or open
 --------------------------
@@ -315,4 +412,10 @@ Not run, estimated or open
   serving order after lane 5 (27). None changes a result, and 105 raises idle power without reaching the
   limit. The run record for the survivors gives the reasons.
 * Power comes from activity without cell delays, so glitch power is left out.
+* The project's idle power report leaves every SRAM read-data pin, and the cells that only those pins
+  drive, without activity, which understates full load by about 53 uW (run 016) and so overstates the
+  idle ratio slightly. Sign-off's power figure annotates 100% of the pins.
+* Revision B: no metal-only fix was rehearsed on its spares. A fix of ECO 1's size (18 full adders at
+  one place) or one that needs a flop on the free-running clock is beyond them and would change base
+  layers (plan, Spare cells).
 * ``signoff/pending`` is empty: no check of the release run is open.

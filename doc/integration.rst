@@ -272,6 +272,74 @@ change, and a top that has taped out masks of the released macro needs new base 
      obstruction M9         11 against     11 rectangles
    compare_lef PASS: outline and pins equal; obstructions differ on 10 of 13 layers
 
+Revision B: ECO 1 built in, with spare cells
+--------------------------------------------
+
+Revision B (``gemv_b``, release 1.3) has the function of ECO 1, ``r_data[46]`` as the even parity of the
+other 63 bits, built afresh from synthesis through routing into the released outline, pins, pin order,
+macro places, power grid and clock structure. It adds 88 spare-cell modules (1,144 cells, 2.2% of the
+standard cells) for later metal-only fixes. The cell is still ``gemv``, so revision B fits the slot of
+``gemv`` and of ECO 1 with the same instance and wiring, and a receiver sees the same ports, budgets and
+rate as with ECO 1.
+
+``make handoff GRADE=gemv_b`` writes its views into ``build/revb/handoff/`` under the name ``gemv_b``
+(``gemv_b.lef``, ``gemv_b.gds``, ``gemv_b_SS.lib``, ``gemv_b_FF.lib``, ``gemv_b.v``, the SPEF,
+``gemv_b_func.sdc``, ``gemv_b_shift.sdc``, ``gemv_b_scan_chains.txt``) and the spare list
+``gemv_b_spares.txt``. To take revision B in place of ``gemv`` or ECO 1, the top level changes:
+
+* the view files of the macro: GDS, both Liberty views, netlist and SPEF. The LEF's outline and pins
+  equal the released ones; only its obstructions differ;
+* the clock balance at the neighbours, since the tree is new: insertion delay to the registers 295.4 ps
+  at SS, 214.1 ps at TT and 168.7 ps at FF (released 299.5, 216.8 and 171.1 ps). The Liberty views carry
+  it;
+* the scan chain order and lengths (below), which come from revision B's own stitching with the spare
+  flops in the chains; test patterns for ``gemv`` or ECO 1 don't apply;
+* if taken in place of ``gemv``, its receiver of the result stream as for ECO 1 above.
+
+Period, budgets and the SRAM power for IR stay as they are. Revision B is a new layout in every layer: a
+top that has masks of ``gemv`` or of ECO 1 needs new base and metal masks for it. A later fix on its spares
+changes only the metal masks and the views; the spare list names each module's place, cells and free pins.
+
+The spare gates have every input on their module's tie-low cell and their outputs open, so they never
+switch. The spare flops are scan flops behind the core clock gate with ``D`` tied low: in shift they are
+stages of their chain, and a capture cycle loads 0 into each.
+
+The chains of revision B (run 016):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Length
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,165
+     - inverted
+   * - 1, 2
+     - 1,166
+     - same polarity
+   * - 3
+     - 1,167
+     - inverted
+   * - 4
+     - 1,164
+     - same polarity
+   * - 5, 6, 7
+     - 1,166
+     - same polarity
+
+::
+
+   $ python3 scripts/compare_lef.py build/handoff/gemv.lef build/revb/handoff/gemv_b.lef
+   macro gemv, size 172.476 BY 133.65; 219 pins compared
+     obstruction LVTN    10014 against  10460 rectangles, differs
+     obstruction M1         17 against     17 rectangles
+     obstruction M2        355 against    367 rectangles, differs
+     ...
+     obstruction M9         11 against     11 rectangles
+   compare_lef PASS: outline and pins equal; obstructions differ on 10 of 13 layers
+
 Sign-off status
 ---------------
 
@@ -281,5 +349,7 @@ hand-off report gives the figures. The views of ``gemv_fast`` come from release 
 built by ``make signoff GRADE=gemv_fast`` on a clean checkout, whose whole sign-off run and ``--release``
 run both ended in SIGNOFF PASS at 833 ps (run 013). The views of ECO 1 come from release 1.2, commit
 ``6a5e9ea``, built by ``make signoff GRADE=gemv_eco1`` on a clean checkout, whose whole sign-off run and
-``--release`` run both ended in SIGNOFF PASS (run 015). Every figure that involves the SRAM macros rests on
+``--release`` run both ended in SIGNOFF PASS (run 015). The views of revision B come from release 1.3,
+commit ``f0b12c3``, built by ``make signoff GRADE=gemv_b`` on a clean checkout, whose whole sign-off run
+and ``--release`` run both ended in SIGNOFF PASS (run 017, with the figures of run 016). Every figure that involves the SRAM macros rests on
 their typical-only models and is an estimate. The sign-off pending list is empty.

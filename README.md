@@ -8,19 +8,29 @@ computes it on one of eight 4-way INT8 dot-product lanes with an exact INT32 acc
 output. The specification is `doc/interface.rst`, the plan with its floorplan and clocking `doc/plan.rst`.
 A second speed grade, `gemv_fast`, closes the same RTL, outline and pins at 1.2 GHz (833 ps) as a drop-in
 for the same slot. ECO 1 gives the 1.12 GHz macro even parity on `r_data[46]`, made as an ECO on its
-released routed layout.
+released routed layout. Revision B builds that parity afresh with spare cells for metal-only fixes.
 
 ![Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east](doc/gemv_layout.png)
 
-## Revision B (open)
+## Release 1.3: revision B
 
-Revision B, `GRADE=gemv_b`, is the 1.12 GHz macro with ECO 1's parity in its own build and 88 modules of
-spare cells (1,144 cells, 2.2%) for later metal-only fixes, in the released outline and pins. Its whole
-sign-off run on commit `4cd0dba` ended in SIGNOFF PASS (29 checks, setup +20.6 ps, hold +10.0 ps, run
-016), the project's own checks pass, and every logic cell has a whole spare module within 17.4 um (limit
-19.7 um, `scripts/spares.py`). Open: release 1.3 (clean-checkout run and `--release`), the hand-off and
-integration sections for revision B, and a rehearsal of a metal-only fix. See `doc/plan.rst` (Revision B)
-and `runs/016-revision-b.rst`.
+Release 1.3 is commit `f0b12c3` (tag `release-1.3`). It adds revision B, `GRADE=gemv_b`: the 1.12 GHz
+macro with ECO 1's parity built afresh from synthesis through routing, in the released outline, pins, pin
+order, macro places, power grid and clock structure, with 88 modules of spare cells (1,144 cells, 2.2% of
+the standard cells) for later metal-only fixes. It is a drop-in for the slot of `gemv` and ECO 1
+(`doc/integration.rst`, Revision B). The spares are a flop, two inverters, a buffer, NAND, NOR, AOI22,
+OAI22, AO22, XOR, XNOR and a full adder a module, with their own tie cell; every logic cell has a whole
+module within 17.4 um (limit 19.7 um, `scripts/spares.py`), and the list of modules with their free pins
+is a hand-off view (`doc/gemv_b_spares.txt`). The map is `doc/gemv_b_spares.png`.
+
+From a clean checkout of that commit, `make signoff` for `gemv_b`, `gemv`, `gemv_fast` and `gemv_eco1`
+rebuilt the four layouts to the same `final.def` as runs 016, 011, 012 and 014, each whole sign-off run
+ended in SIGNOFF PASS with the same figures (30 checks for revision B: setup +20.6 ps, hold +10.0 ps), the
+project's own checks passed for all four, and `signoff run signoff/gemv_b.toml --release` passed as well
+(run 017, `runs/017-release-1.3.rst`; the layout's own run is run 016). Later commits change documents
+only. Open: no metal-only fix was rehearsed on the spares; that is the next job.
+
+![Revision B's 88 spare modules over the placement](doc/gemv_b_spares.png)
 
 ## Release 1.2
 
@@ -100,29 +110,30 @@ layouts and figures. The grade's limits are the specification's for 1.2 GHz: 833
 budgets at half of it, and the SRAM power for IR scaled with frequency. SRAM timing and power rest on
 typical-only macro models and are estimates.
 
-| Item | Target | Measured (run 011) | gemv_fast at 833 ps (run 012) | ECO 1 (run 014) |
-|---|---|---|---|---|
-| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) | setup +29.4 ps at SS, +136.9 ps at TT, +186.4 ps at FF | setup +12.8 ps at SS, +130.6 ps at TT, +191.9 ps at FF |
-| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) | +12.6 ps at FF, +32.3 ps at SS | +10.5 ps at FF, +24.8 ps at SS |
-| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above | setup +2,052.7 ps at SS | setup +1,901.5 ps at SS |
-| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) | met (port skew 16.8 ps) | met (port skew 16.0 ps) |
-| Output delay, result stream | 445 ps | met | met | met; `r_data[46]` +252.8 ps against +260.4 ps for bit 45 |
-| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) | 9.94 cycles a row (120.8 million rows/s), 11.66 with `tokens3` | 9.94 cycles a row, 11.66 with `tokens3` |
-| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros | 49,411 routed cells, 9 macros | 49,524 routed cells (46 added, 3 removed), 9 macros |
-| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal | the same outline and pins (`compare_lef.py`) | the released outline and pins (`compare_lef.py`; frozen `outline`, `pins`, `pin_order`) |
-| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) | 46.2% at the floorplan (51.3% routed) | the released floorplan (51.7% routed) |
-| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) | met (`check-layout`) | released pins, unchanged |
-| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations | met, 0 router violations | met, 0 router violations, 372 nets routed again |
-| DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,008 nets open | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,124 nets open |
-| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) | 7.57% SLVT (`vt-mix`) | 0% SLVT, 40.6% LVT, 59.4% RVT |
-| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) | VDD 0.95%, VSS 0.93% | VDD 0.89%, VSS 0.87% |
-| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload | 1.29 mW a bank, 0.86 mW the ROB; 60.1 mW in all | as released; 56.2 mW in all |
-| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) | 1.75% at TT (0.328 mW against 18.68 mW) | 1.29% at TT (0.227 mW against 17.63 mW) |
-| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) | 8 chains of 1,153 to 1,156 flops; shift simulation passes | 8 chains of 1,154 to 1,155 flops, the released order; shift simulation passes |
-| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist | `xprop` passes on the routed netlist | `xprop` passes on the routed netlist |
-| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should | placed netlist proved equal to the RTL | sign-off `equiv`: routed = patched synthesis; own job: patched synthesis = patched RTL (routed: undecided) |
-| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches | 100% (same RTL and bench, at 833 ps) | 100% of the patched RTL's lines and branches |
-| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 on the patched RTL |
+| Item | Target | Measured (run 011) | gemv_fast at 833 ps (run 012) | ECO 1 (run 014) | Revision B (run 016) |
+|---|---|---|---|---|---|
+| Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) | setup +29.4 ps at SS, +136.9 ps at TT, +186.4 ps at FF | setup +12.8 ps at SS, +130.6 ps at TT, +191.9 ps at FF | setup +20.6 ps at SS, +133.9 ps at TT, +192.0 ps at FF |
+| Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) | +12.6 ps at FF, +32.3 ps at SS | +10.5 ps at FF, +24.8 ps at SS | +10.0 ps at FF, +25.7 ps at SS |
+| Shift mode | 200 MHz | setup +1,902.7 ps at SS, hold as above | setup +2,052.7 ps at SS | setup +1,901.5 ps at SS | setup +2,053.0 ps at SS |
+| Input delay, weight stream | 400 ps | met, budgets from the port registers' mean clock arrival (port skew 15.4 ps func, 19.7 ps shift) | met (port skew 16.8 ps) | met (port skew 16.0 ps) | met (port skew 11.9 ps func, 22.7 ps shift) |
+| Output delay, result stream | 445 ps | met | met | met; `r_data[46]` +252.8 ps against +260.4 ps for bit 45 | met |
+| Throughput | at least one row per 12 cycles | 9.94 cycles a row (`workload`, 8 lanes; `sustained6`, 6 lanes), 11.66 with tokens of exactly 3 rows (`tokens3`) | 9.94 cycles a row (120.8 million rows/s), 11.66 with `tokens3` | 9.94 cycles a row, 11.66 with `tokens3` | 9.94 cycles a row, 11.66 with `tokens3` |
+| Size | about 48,000 placed cells plus 9 macros | 49,481 routed cells (taps and fill aside) with `LANES` = 8, 9 macros | 49,411 routed cells, 9 macros | 49,524 routed cells (46 added, 3 removed), 9 macros | 50,945 routed cells, of them 1,144 spare cells; 9 macros |
+| Outline | 1.3:1 landscape, fixed at RTL freeze | core 168.156 x 129.330 um (1.300:1), die 172.476 x 133.650 um, frozen; die area checked by the locked goal | the same outline and pins (`compare_lef.py`) | the released outline and pins (`compare_lef.py`; frozen `outline`, `pins`, `pin_order`) | the released outline and pins (`compare_lef.py`; frozen `outline`, `pins`, `pin_order`, `ports`) |
+| Starting utilization | 46% | 46.0% at the floorplan (51.7% routed) | 46.2% at the floorplan (51.3% routed) | the released floorplan (51.7% routed) | the released floorplan (52.5% routed) |
+| Pin sides | weight stream west, results east, clock, reset and scan south | met (`check-layout`) | met (`check-layout`) | released pins, unchanged | released pins, unchanged |
+| Routing | signals M1 to M7, M8 and M9 power | met, 0 router violations | met, 0 router violations | met, 0 router violations, 372 nets routed again | met, 0 router violations |
+| DRC and LVS | clean | sign-off `drc`: 0 violations on 51 of 252 windows (SRAMs as LEF black boxes); `lvs`: 0 shorts, 0 of 51,081 nets open (connectivity only, no device extraction on ASAP7) | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,008 nets open | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,124 nets open | `drc` 0 violations; `lvs` 0 shorts, 0 of 51,646 nets open |
+| Vt mix | SLVT at most 25% of cells | 0% SLVT, 40.6% LVT, 59.4% RVT (`vt-mix`) | 7.57% SLVT (`vt-mix`) | 0% SLVT, 40.6% LVT, 59.4% RVT | 0% SLVT, 40.6% LVT, 59.4% RVT |
+| Static IR drop | at most 3% per rail | VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV) | VDD 0.95%, VSS 0.93% | VDD 0.89%, VSS 0.87% | VDD 0.89%, VSS 0.87% |
+| SRAM power for IR | 1.2 mW a bank, 0.8 mW the ROB | applied; 56.2 mW in all at the sustained workload | 1.29 mW a bank, 0.86 mW the ROB; 60.1 mW in all | as released; 56.2 mW in all | as released; 56.9 mW in all |
+| Idle power | standard-cell idle at most 15% of full load | 1.29% at TT (0.227 mW against 17.62 mW, `idle-power`) | 1.75% at TT (0.328 mW against 18.68 mW) | 1.29% at TT (0.227 mW against 17.63 mW) | 1.29% at TT (0.236 mW against 18.32 mW) |
+| Scan | full scan | 8 chains of 1,154 to 1,155 flops; shift simulation through every chain passes (`scan-shift`) | 8 chains of 1,153 to 1,156 flops; shift simulation passes | 8 chains of 1,154 to 1,155 flops, the released order; shift simulation passes | 8 chains of 1,164 to 1,167 flops with 88 spare flops; shift simulation passes |
+| Reset | no unknown control output after reset | `xprop` passes on the RTL, the synthesized and the routed netlist | `xprop` passes on the routed netlist | `xprop` passes on the routed netlist | `xprop` passes on the routed netlist |
+| Equivalence | the flow's last netlist equal to the RTL | placed netlist proved equal to the RTL in 43 s (`make equivalence`, in `make ci`); its self-test fails as it should | placed netlist proved equal to the RTL | sign-off `equiv`: routed = patched synthesis; own job: patched synthesis = patched RTL (routed: undecided) | sign-off `equiv`: routed = patched synthesis; own job: placed and routed netlists = patched RTL |
+| Coverage | 90% of lines and branches | 100% of 480 lines and 198 branches | 100% (same RTL and bench, at 833 ps) | 100% of the patched RTL's lines and branches | 100% of the patched RTL's lines and branches |
+| Mutants | caught as sign-off requires | 28 of 30 (whole design) and 19 of 20 (control) | 28 of 30 and 19 of 20 | 28 of 30 and 19 of 20 on the patched RTL | 28 of 30 and 19 of 20 on the patched RTL |
+| Spare cells (revision B) | a whole spare module within reach of every logic cell, 19.7 um (plan, Spare cells) | none | none | none (ECO 1 changed base layers) | 88 modules of 13 cells; every logic cell within 17.4 um (`spares`, median 9.3 um) |
 
 ## Status
 
@@ -139,6 +150,8 @@ and from a clean checkout of `0a46e5a` both grades' whole runs and the grade's `
 SIGNOFF PASS (29 checks passed each, run 013).
 For ECO 1, the whole sign-off run on a clean checkout of `6a5e9ea` and its `--release` run ended in
 SIGNOFF PASS (30 checks passed each, run 015), beside both grades' whole runs.
+For revision B, the whole sign-off run on a clean checkout of `f0b12c3` and its `--release` run ended in
+SIGNOFF PASS (30 checks passed each, run 017), beside the whole runs of both grades and ECO 1.
 `signoff/pending` is empty.
 
 The equivalence check of the placed netlist against the RTL had ended undecided in every job. The cause was
@@ -183,6 +196,17 @@ Known weaknesses, listed rather than hidden:
   1.75% of full load, under the 15% limit. Its worst setup paths are a lane's multiplier (+29.4 ps) and
   `r_ready` into the ROB (+33.7 ps), and its worst hold paths (+12.6 ps at FF) are register hops between
   lanes, slices and dispatcher entries.
+* Revision B: the worst hold path at FF (+10.0 ps) is a scan hop out of a spare flop
+  (`spare_76_flop` to a bank's `access_data[4]`). The `rst_n` path into the core gate, which the clock
+  tree step's fix had taken to +33.5 ps in run 016b, has +15.8 ps in the flow's timing of run 016, since
+  repair shared an inverter of the ROB's reset on the way; at SS it is no longer sign-off's worst path.
+  The spares carry no present function and add 0.7 mW at full load (mostly a new clock tree that also
+  clocks the 88 spare flops). A fix of ECO 1's size, or one that needs a flop on the free-running clock,
+  is beyond them. No metal-only fix has been rehearsed. `make ci` runs revision B's bench on the patched
+  RTL but not its layout, which runs in `make signoff`.
+* The project's idle power report leaves every SRAM read-data pin, and the cells only they drive, without
+  activity: full load is understated by about 53 uW, so the idle ratio is slightly overstated
+  (`runs/016-revision-b.rst`). Sign-off's power figure annotates every pin.
 
 ## Building and testing
 
@@ -194,14 +218,15 @@ check (`check-layout`, with its own bad-input test), and the Vt, scan shift and 
 current (`pin-places-check`), and runs the flow through placement with `check-layout`, the proof of
 its placed netlist, its early sign-off run and its Vt count (`make ci-grade GRADE=gemv_fast`). For ECO 1
 it applies the patches to a copy of the sources and runs the sign-off command's lock, design and bench
-checks on the patched RTL (`make ci-eco GRADE=gemv_eco1`). The ECO's layout, whole sign-off run and own
+checks on the patched RTL (`make ci-eco GRADE=gemv_eco1`), and the same for revision B
+(`make ci-eco GRADE=gemv_b`). The layouts of ECO 1 and revision B, their whole sign-off runs and own
 checks run in `make signoff`.
 
 `make signoff GRADE=gemv` (and `GRADE=gemv_fast` for the 1.2 GHz grade, in `build/fast/`, and
-`GRADE=gemv_eco1` for ECO 1, in `build/eco1/`) rebuilds everything from a clean checkout to GDS and the
+`GRADE=gemv_eco1` for ECO 1, in `build/eco1/`, and `GRADE=gemv_b` for revision B, in `build/revb/`) rebuilds everything from a clean checkout to GDS and the
 hand-off views (GDS, LEF, Liberty
 for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order in `build/handoff/`), runs the whole sign-off command and then the
-project's own checks on the routed layout. `make signoff` with no grade runs all three in turn. The
+project's own checks on the routed layout. `make signoff` with no grade runs all four in turn. Revision B's hand-off also holds its spare list. The
 released layouts were built with 4 threads (`NUM_THREADS=4`, the default), and the ECO builds its start
 with 4 whatever it is given; the ECO's own stage gives the same layout at 4 and 8. Stages are `make syn floorplan pdn gpl place cts grt route eco
 gds handoff`; each saves its database in `build/pnr/` and reruns only when the content of its inputs
@@ -221,7 +246,7 @@ runs each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place fro
 | `macros/` | behavioural models of the two SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | layout scripts, one a stage; shared settings and those of the 1.2 GHz grade |
+| `flow/` | layout scripts, one a stage; shared settings and those of the 1.2 GHz grade and revision B |
 | `tools/` | tool bindings, synthesis script and versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration of each grade, locked limits, pending list |

@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 016b,2026-12-23,ba0031e,sign-off (whole; record missing),34.3,0.0,10.5,0,0,8263,-,revision B: core gate's enable gate moved to the root; spare reach 20.6 um FAIL (91 cells) (016-revision-b.rst)
 016,2026-12-23,4cd0dba,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,revision B: 88 fixed modules of 13 cells; reach 17.4 um; SIGNOFF PASS with record (016-revision-b.rst)
 017,2026-12-23,f0b12c3,sign-off (whole and release),20.6,0.0,10.0,0,0,8264,50945,release 1.3 from a clean checkout: make signoff for gemv gemv_fast gemv_eco1 and gemv_b SIGNOFF PASS (layouts as runs 011 012 014 016) and gemv_b --release SIGNOFF PASS (017-release-1.3.rst)
+018,2026-12-23,a441f17,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,metal-only rehearsal on revision B: 2 spares rewired (inverter and buffer) with the function kept; 0 cells added or moved; base_layers frozen; SIGNOFF PASS (018-metal-rehearsal.rst)

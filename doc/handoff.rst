@@ -415,7 +415,9 @@ Not run, estimated or open
 * The project's idle power report leaves every SRAM read-data pin, and the cells that only those pins
   drive, without activity, which understates full load by about 53 uW (run 016) and so overstates the
   idle ratio slightly. Sign-off's power figure annotates 100% of the pins.
-* Revision B: no metal-only fix was rehearsed on its spares. A fix of ECO 1's size (18 full adders at
+* Revision B: a metal-only rehearsal with two function-keeping changes (a spare inverter and a spare
+  buffer, run 018) passed the whole sign-off run with the base layers frozen; no functional fix was made
+  on the spares. A fix of ECO 1's size (18 full adders at
   one place) or one that needs a flop on the free-running clock is beyond them and would change base
   layers (plan, Spare cells).
 * ``signoff/pending`` is empty: no check of the release run is open.

@@ -712,7 +712,9 @@ script. The next ECO reads it. The database refuses to reconnect a pin of a ``do
 ``dont_touch`` net (ODB-0369, ODB-0370, ODB-0372, tried on revision B's routed database), so the ECO
 clears ``dont_touch`` on the spares it uses and on their tie nets first, keeps the base layers by a frozen
 table with ``base_layers`` whose start is revision B's ``final.def``, and repairs antennas by layer
-changes only, since a diode would be a new cell.
+changes only, since a diode would be a new cell. The metal-only rehearsal (``flow/metal_rehearsal.tcl``, run 018)
+takes these steps with two function-keeping changes; ``scripts/spares.py`` on its layout fails on the
+two used cells' tie inputs and outputs, so the next ECO gives the check the cells it uses.
 
 *What it serves.* A fix of a few gates at one place draws on the modules within reach, about three for
 most cells (2.9 on average in run 016). A fix that re-forms a 6- or 7-bit count needs as many full adders at one place, and a fix in

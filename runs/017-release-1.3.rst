@@ -6,8 +6,8 @@ the released outline and pins, with 88 spare-cell modules. The released RTL, ben
 released levels' layouts are unchanged; the stage scripts gained the spare stage and the clock tree
 step that serve only revision B.
 
-We cloned the commit into an empty folder beside the lock, with ``build/`` a link to an empty folder, and
-ran the four levels, ECO 1 once the released layout was built:
+The commit was cloned into an empty folder beside the lock, with ``build/`` a link to an empty folder, and
+the four levels ran there, ECO 1 once the released layout was built:
 
 ::
 

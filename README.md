@@ -28,7 +28,14 @@ rebuilt the four layouts to the same `final.def` as runs 016, 011, 012 and 014, 
 ended in SIGNOFF PASS with the same figures (30 checks for revision B: setup +20.6 ps, hold +10.0 ps), the
 project's own checks passed for all four, and `signoff run signoff/gemv_b.toml --release` passed as well
 (run 017, `runs/017-release-1.3.rst`; the layout's own run is run 016). Later commits change documents
-only. Open: no metal-only fix was rehearsed on the spares; that is the next job.
+only but for the metal-only rehearsal below.
+
+After the release, a metal-only rehearsal (`make metal-rehearsal GRADE=gemv_b`, run 018) rewired two
+spares on revision B's routed layout with changes that keep the function: a spare inverter took an
+inverter's job and a spare buffer went on a net. No cell was added, moved or resized, 6 nets were routed
+again, and the whole sign-off run of the result (`signoff/gemv_b_metal.toml`, whose frozen table holds
+the base layers, clock tree, pins and ports to revision B) ended in SIGNOFF PASS. A functional fix on the
+spares is the next job.
 
 ![Revision B's 88 spare modules over the placement](doc/gemv_b_spares.png)
 
@@ -202,7 +209,10 @@ Known weaknesses, listed rather than hidden:
   repair shared an inverter of the ROB's reset on the way; at SS it is no longer sign-off's worst path.
   The spares carry no present function and add 0.7 mW at full load (mostly a new clock tree that also
   clocks the 88 spare flops). A fix of ECO 1's size, or one that needs a flop on the free-running clock,
-  is beyond them. No metal-only fix has been rehearsed. `make ci` runs revision B's bench on the patched
+  is beyond them. The metal-only rehearsal (run 018) made two short, function-keeping changes on paths
+  with slack; a functional fix, a spare near the reach on a tight path and a spare flop were not tried,
+  and `scripts/spares.py` and the spare list do not mark used spares (its tie and open-output items fail
+  on them). `make ci` runs revision B's bench on the patched
   RTL but not its layout, which runs in `make signoff`.
 * The project's idle power report leaves every SRAM read-data pin, and the cells only they drive, without
   activity: full load is understated by about 53 uW, so the idle ratio is slightly overstated
@@ -226,7 +236,8 @@ checks run in `make signoff`.
 `GRADE=gemv_eco1` for ECO 1, in `build/eco1/`, and `GRADE=gemv_b` for revision B, in `build/revb/`) rebuilds everything from a clean checkout to GDS and the
 hand-off views (GDS, LEF, Liberty
 for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order in `build/handoff/`), runs the whole sign-off command and then the
-project's own checks on the routed layout. `make signoff` with no grade runs all four in turn. Revision B's hand-off also holds its spare list. The
+project's own checks on the routed layout. `make signoff` with no grade runs all four in turn. Revision B's hand-off also holds its spare list. `make metal-rehearsal GRADE=gemv_b` makes the metal-only rehearsal on revision B's routed layout
+and runs its whole sign-off (run 018). The
 released layouts were built with 4 threads (`NUM_THREADS=4`, the default), and the ECO builds its start
 with 4 whatever it is given; the ECO's own stage gives the same layout at 4 and 8. Stages are `make syn floorplan pdn gpl place cts grt route eco
 gds handoff`; each saves its database in `build/pnr/` and reruns only when the content of its inputs

@@ -32,8 +32,8 @@ only but for the metal-only rehearsal below.
 
 After the release, a metal-only rehearsal (`make metal-rehearsal GRADE=gemv_b`, run 018) rewired two
 spares on revision B's routed layout with changes that keep the function: a spare inverter took an
-inverter's job and a spare buffer went on a net. No cell was added, moved or resized, 6 nets were routed
-again, and the whole sign-off run of the result (`signoff/gemv_b_metal.toml`, whose frozen table holds
+inverter's job and a spare buffer went on a net. No cell was added, moved or resized, the 6 changed nets
+were routed again (53 nets have other wires, neighbours included), and the whole sign-off run of the result (`signoff/gemv_b_metal.toml`, whose frozen table holds
 the base layers, clock tree, pins and ports to revision B) ended in SIGNOFF PASS. A functional fix on the
 spares is the next job.
 

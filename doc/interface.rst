@@ -123,12 +123,14 @@ A ROW gives exactly one result. Results leave in the order in which the ROW head
      - tag
      - result tag in force when the ROW header was accepted (see Configuration)
    * - 47
-     - zero
-     - ``1'b0``
+     - sequence
+     - ECO 2: n mod 2 for the n-th result after a reset, so 1 for the first. Other builds: ``1'b0``
+       (see Builds and bit 47)
    * - 46
      - parity
-     - ECO 1 and revision B: the even parity of the other 63 bits (tag, bit 47, row and sum), so that
-       every word holds an even number of ones. Builds without the parity: ``1'b0`` (see Builds and bit 46)
+     - ECO 1, revision B and ECO 2: the even parity of the other 63 bits (tag, bit 47, row and sum), so
+       that every word holds an even number of ones. Builds without the parity: ``1'b0`` (see Builds and
+       bit 46)
    * - 45:32
      - row
      - row index from the ROW header
@@ -181,7 +183,8 @@ so that the XOR of all 64 bits is 0. Bit 46 belongs to its result like every oth
 the word until the transfer and held with the last transferred word. The value 0 after a reset has no
 ones and keeps the rule. In the cycles after edges E0 to E1+11 ``r_data`` is not specified (see Reset).
 Nothing else changes with ECO 1 or revision B: the pins, the budgets, the other fields and the progress
-bounds are those of the released builds.
+bounds are those of the released builds. With ECO 2 the parity covers bit 47's new value as it covers
+every other bit.
 
 The parity covers the path from the ROB's read port to the receiver's flops. It shows any odd number of
 flipped bits in a word. It does not show an even number, a word that is lost, repeated or out of order,
@@ -189,22 +192,69 @@ or a fault ahead of the ROB's read port, since the parity is formed from the wor
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 30 30
 
    * - Build
+     - ``r_data[47]``
      - ``r_data[46]``
    * - ``gemv`` release 1.0 and 1.1 (1.12 GHz)
-     - 0, as bit 47
+     - 0
+     - 0
    * - ``gemv_fast`` release 1.1 (1.2 GHz)
-     - 0, as bit 47
+     - 0
+     - 0
    * - ``gemv`` with ECO 1 (1.12 GHz, release 1.2)
+     - 0
      - even parity of the other 63 bits
    * - ``gemv_b``, revision B (1.12 GHz, release 1.3)
+     - 0
+     - even parity of the other 63 bits
+   * - ``gemv_b_eco2``, ECO 2 on revision B (1.12 GHz, release 1.4)
+     - sequence bit, n mod 2
      - even parity of the other 63 bits
 
 A receiver that checks parity counts the ones in each word it takes, and in the word held while
 ``r_valid`` is 0; an odd count is a fault on the way. A receiver of a build without the parity sees bit 46
 at 0 and, where it does not check parity, reads every build alike.
+
+Builds and bit 47
+-----------------
+
+The parity on bit 46 shows flipped bits, but not a word that is lost or repeated on the way to the receiver.
+With ECO 2 (``gemv_b_eco2``, revision B changed in metal alone) bit 47 is a sequence bit:
+
+* Bit 47 of the n-th result after a reset (n = 1, 2, 3, ...) is n mod 2. The first result after every
+  reset carries 1, and the bit alternates from one result to the next. A result transferred at E0 of a
+  reset belongs to the results before it and is not counted after it.
+* Bit 47 belongs to its result like every other bit: it is stable with the word until the transfer and
+  held with the last transferred word while ``r_valid`` is 0.
+* ``r_data`` is 0 after edge E1+12 until the first result, as before, so the bit is 0 there: the count
+  of results after the reset is 0, an even number.
+* Bit 46 is the even parity of the other 63 bits, bit 47 among them, in every cycle after edge E1+12.
+* Nothing else changes: the pins, the budgets, the other fields, the progress bounds and the throughput
+  are those of revision B.
+
+In every cycle after edge E1+12, ``r_data[47]`` is therefore the number of results transferred since the
+reset, modulo 2, plus one while ``r_valid`` is 1: the held word carries the count so far, and the word on
+offer the count it will make.
+
+The receiver's rule: it keeps an expected bit E, set to 1 when it resets the engine, and on each transfer
+compares bit 47 of the word it takes with E and then inverts E. A word whose bit 47 differs from E shows
+that the number of words lost or repeated on the way since the last match is odd. The receiver of a build
+without the sequence bit sees bit 47 at 0 on every word and must not apply the rule.
+
+What the bit shows and what it does not:
+
+* It shows one lost word (the next word taken carries the bit expected for the one after it) and one
+  repeated word (the repeat carries the bit of the word before it), and any odd number of words lost or
+  repeated between two words that are taken.
+* It does not show two words lost in a row, or any even number: the word after them carries the bit
+  expected. Nor does it show a word taken twice together with one lost, or results swapped in pairs.
+* It does not show a result lost or dropped inside the engine before the output register, such as the
+  results that a reset drops (see Reset): the count starts again at each reset, and the engine numbers the
+  results that reach the port.
+* It does not show flipped bits; bit 46 does, and it covers bit 47 too. A single flip of bit 47 alone shows
+  twice: as odd parity, and as a sequence miss.
 
 Activation used by a row
 ------------------------

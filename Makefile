@@ -360,6 +360,14 @@ $(PNR_DIR)/9_eco2.odb: $(STAMP_DIR)/eco2.sha256
 	$(call run_layout,9_eco2,eco2)
 	@cat $(PNR_DIR)/eco2_change.rpt
 
+# The plan's figures: the edit on revision B with placement estimates, before
+# any routing (build/eco2/pnr/eco2_plan.rpt).
+.PHONY: eco2-plan
+eco2-plan: revb-base
+	@mkdir -p $(PNR_DIR)
+	ECO2_PLAN=1 $(call run_layout,eco2_plan,eco2)
+	@cat $(PNR_DIR)/eco2_plan.rpt
+
 layout: $(NETLIST) $(SYN_DIR)/reset_registers.txt
 endif
 

@@ -235,7 +235,7 @@ copy_stage 9_eco2 final
 read_parasitics 9_eco2 {SS FF}
 
 set report [open $pnr_dir/eco2_change.rpt w]
-puts $report "ECO 2 on revision B: 0 cells added, removed, moved or resized; [llength $moves] pin moves, 2 spares used"
+puts $report "ECO 2 on revision B: 0 cells added, removed, moved or resized; [expr {[llength $moves] / 4}] pin moves, 2 spares used"
 foreach {inst_name pin_name old_name new_name} $moves {
   puts $report [format "  %-14s %-3s %-18s -> %s" $inst_name $pin_name [expr {$old_name eq "" ? "(open)" : $old_name}] $new_name]
 }

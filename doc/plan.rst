@@ -763,61 +763,82 @@ ECO 2: sequence bit on revision B
 
 ECO 2 (``gemv_b_eco2``) makes ``r_data[47]`` the sequence bit of the specification (Results, Builds and
 bit 47), in metal alone on revision B's routed database. Its RTL is revision B's with the ECO 2 patch of
-``eco/`` applied after ECO 1's. The output register's bit 47 toggles with every word it loads, and the
-parity of an arriving word takes that word's sequence bit, ``~(r_data[47] ^ skid_valid)``: the word after
-the output register's when the skid entry is empty, and the one after the skid entry's when the skid entry
-moves up as it arrives.
+``eco/`` applied after ECO 1's. A result that arrives takes the sequence bit
+``arrive_sequence = ~(r_data[47] ^ skid_valid)`` as bit 47, which is the bit of the word after the output
+register's when the skid entry is empty, and of the word after the skid entry's when the skid entry is full
+(it then moves up in the same cycle). From there bit 47 travels with its word through the skid entry and
+the output register like every other bit, and the parity takes it as it arrives.
 
 The logic
 ~~~~~~~~~
 
-Revision B keeps every register by name, so the flops that hold bit 47 are already there:
-``u_rob.r_data[47]`` drives the pin through an inverter and the output buffer, and ``u_rob.skid_data[47]``
-has its ``D`` on a tie cell. The register's next state is one ``AO32``,
-``(load & ~rob_rst & skid_valid & skid_data[47]) | (r_data[47] & hold)``, with ``load`` and ``hold`` the
-two phases of the enable that bit 46 also uses. The synthesis of the patched RTL gives the same cell with
-two inputs changed, ``(load & ~rob_rst & ~r_data[47]) | (r_data[47] & hold)``. So bit 47 needs no spare
-flop and no new gate: the ``AO32`` (``u_rob._1376_``) takes ``~rob_rst`` (``net5809``) on ``A2`` and the
-flop's own ``QN`` (``_0048_``) on ``A3``. The flop is reset as today, synchronously by the ROB's reset
-register through the same net, and it stays in its scan chain, so the chains do not change. The inverter
-that fed ``A3`` from ``skid_data[47]`` keeps its place with its output open.
-
-The parity tree of revision B ends in three XNOR levels before the output register's mux. One half of the
-first level, ``u_rob._0525_``, is the parity of ``tag[7:0]`` alone, launched by the configuration flops of
-the input stage. The other input of the gate that it feeds (``u_rob._1368_``) carries ROB read data. The
-patched synthesis puts the new term into a full adder with a read-data bit, on the SRAM read path. We put
-it on the tag half instead, so the path from the ROB's read port keeps its gates:
+Revision B keeps every register by name, so both flops of bit 47 are already placed, clocked and in the
+scan chains: ``u_rob.skid_data[47]``, whose ``D`` is on a tie cell, and ``u_rob.r_data[47]``, which drives
+the pin through an inverter and the output buffer. The output register's next state is one ``AO32``
+(``u_rob._1376_``), ``(A1 & A2 & A3) | (B1 & B2)`` with ``A1`` the register's load-or-reset term,
+``A2 = ~rob_rst & skid_valid``, ``A3 = skid_data[47]``, ``B1 = r_data[47]`` and ``B2`` its hold term, so
+the arriving word's bit 47, a constant 0, had no term. The synthesis of the patched RTL keeps both flops,
+gives ``skid_data[47]`` the XOR of ``r_data[47]`` and ``skid_valid``, and gives the output register the
+same ``AO32`` with a mux of ``skid_data[47]`` and ``~r_data[47]`` on one input (when the skid entry is empty
+the arriving bit is ``~r_data[47]``). We build the same function from revision B's cells:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 22 44 34
 
    * - Cell
-     - Inputs
+     - Inputs after the change
      - Output
-   * - ``spare_12_xor``
-     - ``net5054`` (``r_data[47]``), ``u_rob._0302_`` (``skid_valid``)
-     - ``eco2_sequence_n``, the inverse of the arriving word's sequence bit
    * - ``spare_12_xnor``
-     - ``u_rob._0525_``, ``eco2_sequence_n``
-     - ``eco2_tag_parity`` = ``_0525_ ^ arrive_sequence``, to ``u_rob._1368_`` pin ``B``
+     - ``net5054`` (``r_data[47]``), ``u_rob._0302_`` (``skid_valid``)
+     - ``eco2_sequence``, the arriving word's bit 47
+   * - ``u_rob.skid_data[47]``
+     - ``D`` from ``eco2_sequence`` (was the tie cell)
+     - unchanged
+   * - ``spare_12_xor``
+     - ``u_rob._0525_`` (parity of ``tag[7:0]``), ``eco2_sequence``
+     - ``eco2_tag_parity``, to ``u_rob._1368_`` pin ``B`` (was ``_0525_``)
+   * - ``spare_12_ao22``
+     - ``u_rob._0303_`` (``~rob_rst & skid_valid``) with ``u_rob._0533_`` (``skid_data[47]``),
+       ``u_rob._0305_`` (``~rob_rst & ~skid_valid``) with ``_0048_`` (``~r_data[47]``)
+     - ``eco2_data47``, the word that the output register loads, to the ``AO32``'s ``A3``
+   * - ``u_rob._1376_`` (``AO32``)
+     - ``A2`` from ``net5809`` (``~rob_rst``), ``A3`` from ``eco2_data47``
+     - unchanged
 
-The inputs are taken in true polarity because a module has one XOR and one XNOR: with the flops' ``QN``
-nets the second gate would need the XOR's polarity too. Module 12 is the nearest to the ROB's output
-register (centre 159.3, 51.6 um, ``doc/gemv_b_spares.txt``). From the spares' centres, the cells they
-join lie 7.6 um (``_1162_``, the ``skid_valid`` inverter), 15.2 um (``_4846_``, the bit's output
-inverter), 10.8 um (``_1367_``) and 9.4 um (``_1368_``) away, all inside the 19.7 um reach. The module's
-full adder could take both jobs as one three-input XNOR, but its ``SN`` output takes about 100 ps at SS
-(106 ps on the tag path of run 016), against about 40 ps for an x1 XNOR, and the tag half has 163 ps to
-spend. Two gates leave it more than 100 ps.
+Both flops are reset as before: ``r_data[47]`` synchronously by the ROB's reset register through the
+``AO32``, and the skid entry needs no reset since ``skid_valid`` is cleared. No spare flop is used, and the
+chains do not change. The tie cell that fed ``skid_data[47]`` keeps its place with its output open.
+
+The first version of the change kept bit 47 out of the skid entry: the output register's bit toggled with
+every load, two ``AO32`` inputs moved and two spare gates formed the parity term. It routed clean, but
+synthesis then removes the unread ``skid_data[47]``, and sign-off's ``equiv`` left that register of the
+routed netlist undecided (run 019). The RTL now carries the bit with its word, which is also how the
+specification states it, and the flop stays in both netlists.
+
+The parity tree of revision B ends in three XNOR levels before the output register's mux. One half of the
+first level, the net ``u_rob._0525_`` from ``u_rob._1367_``, is the parity of ``tag[7:0]`` alone,
+launched by the configuration flops of the input stage, and it feeds only ``u_rob._1368_``, whose other
+input carries ROB read data. The patched synthesis puts the new term into a full adder with a read-data
+bit, on the SRAM read path. We put it on the tag half instead, so the path from the ROB's read port keeps
+its gates. The module's XNOR and XOR give the right polarity with true inputs.
+
+Module 12 is the nearest to the ROB's output register (centre 159.3, 51.6 um, ``doc/gemv_b_spares.txt``).
+From the spares, the cells they join lie 2.5 to 14.6 um away (``_1162_``, the ``skid_valid`` inverter,
+8.2 um; ``_4846_``, the bit's output inverter, 14.6 um; ``_1367_`` 10.2 um; ``_1368_`` 8.8 um;
+``skid_data[47]`` 12.9 um), inside the 19.7 um reach; two nets it joins (``_0302_``, ``_0305_``) already
+run to loads 24 to 25 um away. The module's full adder could form the parity term alone as a three-input
+XNOR, but its ``SN`` output takes about 100 ps at SS (106 ps on the tag path of run 016), against about
+40 ps for an x1 XOR. The flops' ``QN`` nets would need inverted inputs that the module's XOR and XNOR
+cannot give at once.
 
 Expected timing
 ~~~~~~~~~~~~~~~
 
 ``make eco2-plan GRADE=gemv_b_eco2`` makes the edit on revision B's database and times it with placement
-estimates for every net, before and after, beside revision B's extracted figures. The change is the
-difference of the two estimates, added to the extracted figure (ps, setup at SS in the functional mode,
-hold at FF; hold at SS and in the shift mode is larger on each pin):
+estimates for every net, before and after, beside revision B's extracted figures. The expected figure is
+the extracted one plus the difference of the two estimates (ps, setup at SS in the functional mode, hold at
+FF; hold at SS and in the shift mode is larger on each pin in the same report):
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +853,7 @@ hold at FF; hold at SS and in the shift mode is larger on each pin):
      - 33.4
      - 33.1
      - 32.7
-     - 31.5
+     - 59.0
    * - ``r_data[46]`` flop ``D``
      - 33.2
      - 33.1
@@ -842,33 +863,38 @@ hold at FF; hold at SS and in the shift mode is larger on each pin):
      - 162.2
      - 162.2
      - 134.8
-     - 110.9
+     - 125.6
+   * - ``skid_data[47]`` flop ``D`` (was tied)
+     - none
+     - 560.8 (estimate)
+     - none
+     - 61.3 (estimate)
    * - ``u_rob._1368_`` (new term's entry)
      - 163.2
-     - 111.0
+     - 110.4
      - 148.3
-     - 108.4
+     - 123.1
    * - port ``r_data[47]``
      - 221.4
-     - 182.8
+     - 162.7
      - 47.0
-     - 61.7
+     - 69.6
 
 Setup at the two output register bits stays with the enable path from ``r_ready`` (33 ps), which the
-change does not touch. The new paths start at ``r_data[47]`` and ``skid_valid`` and end at bit 46 of the
-output register and of the skid entry through at least six gates, so their hold is above 100 ps at FF.
-The shortest new path is the register's own loop, ``QN`` to ``AO32`` to ``D``, one inverter shorter than
-the loop it replaces (31.5 ps at FF). The output port loses about 39 ps of its 221 ps to the XOR's input
-and wire on ``net5054``. The worst hold of the layout, +10.0 ps at FF through a spare flop's scan hop, is
-elsewhere. Ten nets change their pins: the eight above and the two new ones, and the router runs on those
-alone.
+change does not touch. The new paths into bit 46 of the output register and of the skid entry pass at
+least five gates, so their hold at FF stays above 100 ps. The output register's own loop gains the AO22,
+so its hold rises from 32.7 to about 59 ps. The output port loses about 59 ps of its 221 ps to the XNOR's
+input and wire on ``net5054``. The worst hold of the layout, +10.0 ps at FF through a spare flop's scan
+hop, is elsewhere. Thirteen nets change their pins (ten existing ones and three new), and the router runs
+on those alone.
 
 What it leaves
 ~~~~~~~~~~~~~~
 
 Module 12 is no longer whole, so the cells for which it was the only whole module within reach lose their
 spare module. ``scripts/spares.py`` reports those and the reach of the whole modules after the change,
-and the spare list marks the two used cells. No cell is added, removed, moved or resized, so the base
-layers, the clock tree and the scan chains are revision B's. The frozen table of
-``signoff/gemv_b_eco2.toml`` holds them to revision B's ``final.def``, and the hand-off names the mask
-layers whose shapes differ from revision B's GDS.
+and the spare list marks the three used cells. The stage sets ``dont_touch`` again on module 12's gates
+and tie net after the edit. No cell is added, removed, moved or resized, so the base layers, the clock tree
+and the scan chains are revision B's. The frozen table of ``signoff/gemv_b_eco2.toml`` holds them to
+revision B's ``final.def``, and the hand-off names the mask layers whose shapes differ from revision B's
+GDS.

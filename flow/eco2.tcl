@@ -1,10 +1,11 @@
 # ECO 2 on revision B's routed layout: bit 47 of r_data becomes the result's
-# sequence bit, made in metal alone. The output register's bit 47 flop stands
-# in revision B (tied to a constant by its logic): its AO32 takes the flop's own
-# output and the reset term instead, so that it toggles with every load. Two
-# spare gates of module 12 form the arriving word's sequence bit and add it to
-# the tag half of the parity tree, away from the ROB's read data. No cell is
-# added, removed, moved or resized, and only the changed nets are routed again.
+# sequence bit, made in metal alone. The flops of bit 47 stand in revision B
+# (the skid entry's with its D on a tie cell). A spare XNOR forms the arriving
+# word's bit for the skid entry and the output register, a spare XOR adds it
+# to the tag half of the parity tree, away from the ROB's read data, and a
+# spare AO22 gives the output register's AO32 the select between the skid
+# entry and the arriving word. No cell is added, removed, moved or resized, and
+# only the changed nets are routed again.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/reports.tcl
 source $flow_dir/clock_report.tcl
@@ -30,20 +31,28 @@ set block [ord::get_db_block]
 # module's tie net; a spare output has no net before.
 set spare_module spare_12
 set moves {
-  u_rob._1376_      A2 u_rob._0303_          net5809
-  u_rob._1376_      A3 u_rob._0533_          _0048_
-  spare_12_xor      A  spare_12_tie_lo       net5054
-  spare_12_xor      B  spare_12_tie_lo       u_rob._0302_
-  spare_12_xor      Y  {}                    eco2_sequence_n
-  spare_12_xnor     A  spare_12_tie_lo       u_rob._0525_
-  spare_12_xnor     B  spare_12_tie_lo       eco2_sequence_n
-  spare_12_xnor     Y  {}                    eco2_tag_parity
-  u_rob._1368_      B  u_rob._0525_          eco2_tag_parity
+  spare_12_xnor                    A  spare_12_tie_lo  net5054
+  spare_12_xnor                    B  spare_12_tie_lo  u_rob._0302_
+  spare_12_xnor                    Y  {}               eco2_sequence
+  spare_12_xor                     A  spare_12_tie_lo  u_rob._0525_
+  spare_12_xor                     B  spare_12_tie_lo  eco2_sequence
+  spare_12_xor                     Y  {}               eco2_tag_parity
+  u_rob._1368_                     B  u_rob._0525_     eco2_tag_parity
+  {u_rob.skid_data[47]$_DFFE_PP_}  D  net5096          eco2_sequence
+  spare_12_ao22                    A1 spare_12_tie_lo  u_rob._0303_
+  spare_12_ao22                    A2 spare_12_tie_lo  u_rob._0533_
+  spare_12_ao22                    B1 spare_12_tie_lo  u_rob._0305_
+  spare_12_ao22                    B2 spare_12_tie_lo  _0048_
+  spare_12_ao22                    Y  {}               eco2_data47
+  u_rob._1376_                     A2 u_rob._0303_     net5809
+  u_rob._1376_                     A3 u_rob._0533_     eco2_data47
 }
+set used_spares {spare_12_xnor spare_12_xor spare_12_ao22}
 
 # Pins whose slack the change can move, before and after
 set watched_pins {
   {u_rob.r_data[47]$_DFFE_PP_/D} {u_rob.r_data[46]$_DFFE_PP_/D} {u_rob.skid_data[46]$_DFFE_PP_/D}
+  {u_rob.skid_data[47]$_DFFE_PP_/D} u_rob._1163_/Y u_rob._1165_/Y
   {u_rob.r_data[47]$_DFFE_PP_/QN} {u_rob.skid_valid$_SDFFE_PP0P_/QN} _4846_/Y u_rob._1162_/Y
   rebuffer5817/Y u_rob._1367_/Y u_rob._1368_/Y u_rob._1370_/Y
 }
@@ -146,8 +155,18 @@ foreach {inst_name pin_name old_name new_name} $moves {
   $iterm connect $target
 }
 
+# The used spares, the rest of their module and its tie net are dont_touch
+# again, so that no later repair sizes or removes them. The flop stays free,
+# as in revision B, since the tree builder refuses such a sink.
+foreach inst [$block getInsts] {
+  if {[string match ${spare_module}_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+[$block findNet ${spare_module}_tie_lo] setDoNotTouch 1
+
 # Distances from each used spare to the cells on its nets
-foreach spare_name {spare_12_xor spare_12_xnor} {
+foreach spare_name $used_spares {
   set spare [$block findInst $spare_name]
   foreach iterm [$spare getITerms] {
     set net [$iterm getNet]
@@ -197,7 +216,7 @@ if {$plan_only} {
   }
   estimate_parasitics -placement
   foreach line [slack_table "\nslack after the edit, placement estimates for every net, ps" \
-      [concat $watched_pins spare_12_xor/Y spare_12_xnor/Y] $watched_ports] {
+      [concat $watched_pins [lmap spare $used_spares {string cat $spare /Y}]] $watched_ports] {
     puts $report $line
   }
   puts $report "\nspare pins and the cells they reach"
@@ -235,7 +254,7 @@ copy_stage 9_eco2 final
 read_parasitics 9_eco2 {SS FF}
 
 set report [open $pnr_dir/eco2_change.rpt w]
-puts $report "ECO 2 on revision B: 0 cells added, removed, moved or resized; [expr {[llength $moves] / 4}] pin moves, 2 spares used"
+puts $report "ECO 2 on revision B: 0 cells added, removed, moved or resized; [expr {[llength $moves] / 4}] pin moves, [llength $used_spares] spares used"
 foreach {inst_name pin_name old_name new_name} $moves {
   puts $report [format "  %-14s %-3s %-18s -> %s" $inst_name $pin_name [expr {$old_name eq "" ? "(open)" : $old_name}] $new_name]
 }
@@ -244,13 +263,13 @@ puts $report [join $spare_lines \n]
 puts $report ""
 puts $report [join $table_before \n]
 puts $report ""
-puts $report [join [slack_table "slack after (ECO 2, extracted), ps" [concat $watched_pins spare_12_xor/Y spare_12_xnor/Y] \
+puts $report [join [slack_table "slack after (ECO 2, extracted), ps" [concat $watched_pins [lmap spare $used_spares {string cat $spare /Y}]] \
   $watched_ports] \n]
 puts $report "\nnets routed again [llength $rerouted]: [join $rerouted {, }]"
 puts $report "router violations $drc_count, wiring faults $wiring_faults"
 close $report
 
-write_stage_reports 9_eco2 [concat $before [list "ECO 2: 2 spares and 1 cell rewired, [llength $rerouted] nets routed again" \
+write_stage_reports 9_eco2 [concat $before [list "ECO 2: [llength $used_spares] spares and 3 cells rewired, [llength $rerouted] nets routed again" \
   "router violations $drc_count, wiring faults $wiring_faults"]]
 if {$drc_count > 0 || $wiring_faults > 0} {
   error "eco2: $drc_count router violations, $wiring_faults wiring faults"

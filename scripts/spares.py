@@ -10,10 +10,12 @@ import time
 MACROS = ("fakeram7_256x32", "fakeregfile_64x64")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"spare_(\d\d)_(\w+)$")
+TIE_NET = re.compile(r"spare_\d\d_tie_lo$")
 FLOP = re.compile(r"SDFH")
 ICG = re.compile(r"ICG")
 SCAN_ENABLE = "scan_en"
 SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$")
+SCAN_FLOP_PINS = ("CLK", "SE", "SI")  # the spare stage ties every other input low
 SWAPPED = ("E", "W", "FE", "FW")
 SHOWN = 10  # offenders printed under a failing check
 
@@ -288,26 +290,120 @@ def loads(design, net, own):
     return [terminal for terminal in design["nets"].get(net, []) if terminal != own]
 
 
+# USE
+def tied_pins(cells, master):
+    return [pin for pin, direction in sorted(cells.get(master, {}).get("pins", {}).items())
+            if direction == "input" and not (FLOP.match(master) and pin in SCAN_FLOP_PINS)]
+
+
+def off_scan_path(design, cells, net):
+    """First load of a flop output, through buffers and inverters, that is not on a scan path."""
+    seen = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if SCAN_PORT.match(pin):
+                    continue
+                return (inst, pin)
+            master = design["components"].get(inst, ("", None))[0]
+            pins = cells.get(master, {}).get("pins", {})
+            if pins.get(pin) == "output" or (pin == "SI" and FLOP.match(master)):
+                continue
+            if single_input(design, cells, inst) == pin:
+                pending.extend(design["pin_net"].get((inst, output))
+                               for output, direction in pins.items() if direction == "output")
+                continue
+            return (inst, pin)
+    return None
+
+
+def find_use(design, cells, modules):
+    """Spare cells that a fix has taken into the logic, with the pins that left the module.
+
+    An input left open or put on another module's tie net counts as a fault of
+    the tie check, not as a use.
+    """
+    used = {}
+    for index in sorted(modules):
+        members = modules[index]
+        own = set(members.values())
+        tie_net = "spare_%02d_tie_lo" % index
+        for role, name in sorted(members.items()):
+            master = design["components"][name][0]
+            pins = []
+            if role == "tie":
+                net = design["pin_net"].get((name, "L"))
+                outside = [terminal for terminal in design["nets"].get(net, []) if terminal[0] not in own]
+                if net is not None and outside:
+                    pins.append(("L", net, outside))
+            else:
+                for pin in tied_pins(cells, master):
+                    net = design["pin_net"].get((name, pin))
+                    if net is not None and net != tie_net and not TIE_NET.match(net):
+                        pins.append((pin, net, []))
+                for pin, direction in sorted(cells.get(master, {}).get("pins", {}).items()):
+                    net = design["pin_net"].get((name, pin))
+                    if direction != "output" or net is None:
+                        continue
+                    if FLOP.match(master):
+                        load = off_scan_path(design, cells, net)
+                        if load:
+                            pins.append((pin, net, [load]))
+                    elif loads(design, net, (name, pin)):
+                        pins.append((pin, net, loads(design, net, (name, pin))))
+            if pins:
+                used[name] = {"module": index, "role": role, "master": master, "pins": pins}
+    return used
+
+
 # CHECKS
 class Report:
     def __init__(self):
         self.results = []
+        self.notes = {}
 
-    def add(self, name, faults, detail):
+    def add(self, name, faults, detail, notes=()):
         self.results.append((name, faults, detail))
+        self.notes[name] = list(notes)
+
+    def inform(self, name, detail, notes=()):
+        """A figure that is printed but never fails."""
+        self.add(name, None, detail, notes)
 
     def failed(self, name=None):
         return [result for result in self.results if result[1] and (name is None or result[0] == name)]
 
+    def detail(self, name):
+        return next(detail for result_name, _, detail in self.results if result_name == name)
+
+    def checks(self):
+        return [result for result in self.results if result[1] is not None]
+
     def lines(self):
         text = []
         for name, faults, detail in self.results:
-            text.append("%s %s: %s" % ("FAIL" if faults else "PASS", name, detail))
-            for fault in faults[:SHOWN]:
-                text.append("  %s" % fault)
-            if len(faults) > SHOWN:
-                text.append("  and %d more" % (len(faults) - SHOWN))
+            status = "INFO" if faults is None else "FAIL" if faults else "PASS"
+            text.append("%s %s: %s" % (status, name, detail))
+            listed = (faults or []) + self.notes[name]
+            for line in listed[:SHOWN]:
+                text.append("  %s" % line)
+            if len(listed) > SHOWN:
+                text.append("  and %d more" % (len(listed) - SHOWN))
         return text
+
+
+def counted(number, noun):
+    return "%d %s%s" % (number, noun, "" if number == 1 else "s")
+
+
+def left_out(used, only=lambda use: True):
+    number = sum(1 for use in used.values() if only(use))
+    return "; %s used and left out" % counted(number, "cell") if number else ""
 
 
 def check_modules(report, design, plan, modules):
@@ -338,7 +434,7 @@ def check_modules(report, design, plan, modules):
                % (len(modules), len(plan["roles"]), " ".join(role for role, _ in plan["roles"][1:])))
 
 
-def check_ties(report, design, cells, plan, modules):
+def check_ties(report, design, cells, plan, modules, used):
     faults = []
     tied = 0
     for index in sorted(modules):
@@ -353,29 +449,27 @@ def check_ties(report, design, cells, plan, modules):
             faults.append("%s/L drives %s, not %s" % (tie, tie_net, expected))
         own = set(members.values())
         for role, name in sorted(members.items()):
-            if role == "tie":
+            if role == "tie" or name in used:
                 continue
             master = design["components"][name][0]
             if master not in cells:
                 faults.append("%s: no LEF pins for %s" % (name, master))
-            for pin, direction in sorted(cells.get(master, {}).get("pins", {}).items()):
-                if direction != "input" or (FLOP.match(master) and pin in ("CLK", "SE", "SI")):
-                    continue
+            for pin in tied_pins(cells, master):
                 net = design["pin_net"].get((name, pin))
                 if tie_net is None or net != tie_net:
                     faults.append("%s/%s is on %s, not on %s" % (name, pin, net or "no net", tie_net or expected))
                 else:
                     tied += 1
-        if tie_net is not None:
+        if tie_net is not None and tie not in used:
             foreign = [f"{inst}/{pin}" for inst, pin in design["nets"][tie_net] if inst not in own]
             if foreign:
                 faults.append("%s also reaches %s" % (tie_net, ", ".join(sorted(foreign)[:5])))
     if tied == 0:
         faults.append("no spare input found to check")
-    report.add("tie inputs", faults, "%d spare inputs on their own module's tie net" % tied)
+    report.add("tie inputs", faults, "%d spare inputs on their own module's tie net%s" % (tied, left_out(used)))
 
 
-def check_flops(report, design, cells, plan, modules):
+def check_flops(report, design, cells, plan, modules, used):
     faults = []
     flops = 0
     gate = plan["clock_gate"]
@@ -388,7 +482,7 @@ def check_flops(report, design, cells, plan, modules):
     for index in sorted(modules):
         for role, name in sorted(modules[index].items()):
             master = design["components"][name][0]
-            if not FLOP.match(master):
+            if not FLOP.match(master) or name in used:
                 continue
             flops += 1
             pins = {pin: design["pin_net"].get((name, pin)) for pin in ("CLK", "SE", "SI", "QN")}
@@ -418,17 +512,17 @@ def check_flops(report, design, cells, plan, modules):
                     faults.append("%s/QN reaches no scan input or scan output" % name)
     if flops == 0:
         faults.append("no spare flop")
-    report.add("spare flops", faults, "%d flops checked for CLK below %s, SE from %s, SI and QN on a chain"
-               % (flops, gate or "a clock gate", SCAN_ENABLE))
+    report.add("spare flops", faults, "%d flops checked for CLK below %s, SE from %s, SI and QN on a chain%s"
+               % (flops, gate or "a clock gate", SCAN_ENABLE, left_out(used, lambda use: FLOP.match(use["master"]))))
 
 
-def check_outputs(report, design, cells, modules):
+def check_outputs(report, design, cells, modules, used):
     faults = []
     outputs = 0
     for index in sorted(modules):
         for role, name in sorted(modules[index].items()):
             master = design["components"][name][0]
-            if role == "tie" or FLOP.match(master):
+            if role == "tie" or FLOP.match(master) or name in used:
                 continue
             if master not in cells:
                 faults.append("%s: no LEF pins for %s" % (name, master))
@@ -442,7 +536,8 @@ def check_outputs(report, design, cells, modules):
                         "%s/%s" % terminal for terminal in loads(design, net, (name, pin))[:3])))
     if outputs == 0:
         faults.append("no spare gate output found to check")
-    report.add("open outputs", faults, "%d spare gate outputs checked for loads" % outputs)
+    report.add("open outputs", faults, "%d spare gate outputs checked for loads%s" % (outputs, left_out(
+        used, lambda use: use["role"] != "tie" and not FLOP.match(use["master"]))))
 
 
 def check_placement(report, design, cells, modules):
@@ -467,7 +562,7 @@ def percentile(values, share):
 
 
 def measure_reach(design, cells, modules):
-    """Distance from every logic cell to its nearest whole module."""
+    """Distance from every logic cell to its nearest placed module."""
     geometry = {}
     for index, members in modules.items():
         shape = module_geometry(design, cells, members)
@@ -541,16 +636,113 @@ def check_reach(report, design, cells, plan, modules):
     return reach
 
 
-def run_checks(design, cells, plan):
+def describe_use(use):
+    parts = []
+    for pin, net, ends in use["pins"]:
+        if not ends:
+            parts.append("%s on %s" % (pin, net))
+        else:
+            more = ", and %d more" % (len(ends) - 3) if len(ends) > 3 else ""
+            parts.append("%s drives %s (%s%s)" % (pin, net, ", ".join("%s/%s" % end for end in ends[:3]), more))
+    return "; ".join(parts)
+
+
+def check_use(report, modules, used, expected):
+    spare_names = {name for members in modules.values() for name in members.values()}
+    notes = ["used %s (module %02d, %s): %s" % (name, use["module"], use["master"], describe_use(use))
+             for name, use in sorted(used.items())]
+    modules_used = {use["module"] for use in used.values()}
+    detail = "%s used in %s" % (counted(len(used), "cell"), counted(len(modules_used), "module"))
+    if expected is None:
+        report.inform("used spares", detail + ", no list of used cells given", notes)
+        return
+    faults = []
+    for name in sorted(expected - spare_names):
+        faults.append("%s is listed as used but is not a spare cell" % name)
+    for name in sorted((expected & spare_names) - set(used)):
+        faults.append("%s is listed as used but is free" % name)
+    for name in sorted(set(used) - expected):
+        faults.append("%s is used but not listed" % name)
+    report.add("used spares", faults, "%s, %d listed" % (detail, len(expected)), notes)
+
+
+def far_distance(extremes, point):
+    low_sum, high_sum, low_difference, high_difference = extremes
+    s = point[0] + point[1]
+    d = point[0] - point[1]
+    return max(s - low_sum, high_sum - s, d - low_difference, high_difference - d)
+
+
+def measure_whole_reach(design, cells, reach, used):
+    """Distance from every logic cell and used spare to its nearest module without a used cell."""
+    taken = {use["module"] for use in used.values()}
+    whole = [index for index in sorted(reach["geometry"]) if index not in taken]
+    names = list(reach["names"])
+    points = list(reach["points"])
+    best = [math.inf] * len(points)
+    for index in whole:
+        best = list(map(min, best, reach["distances"][index]))
+    for name in sorted(used):
+        box = outline(design, cells, name)
+        if box is None:
+            continue
+        names.append(name)
+        points.append(centre(box))
+        best.append(min((far_distance(reach["geometry"][index]["extremes"], points[-1]) for index in whole),
+                        default=math.inf))
+
+    def nearest(position):
+        return min(whole, key=lambda index: (
+            far_distance(reach["geometry"][index]["extremes"], points[position]), index))
+
+    return {"modules": whole, "names": names, "points": points, "best": best, "nearest": nearest}
+
+
+def report_whole_reach(report, design, cells, plan, reach, used):
+    """The reach that is left for the next fix: a figure, since a fix may take the nearest modules."""
+    if "worst" not in reach:
+        report.inform("reach of whole modules", "cannot measure")
+        return
+    whole = measure_whole_reach(design, cells, reach, used)
+    reach["whole"] = whole
+    whole["beyond"] = []
+    if not whole["modules"]:
+        report.inform("reach of whole modules", "no module is whole")
+        return
+    best = whole["best"]
+    ranked = sorted(range(len(best)), key=lambda position: (-best[position], whole["names"][position]))
+    notes = []
+    for position in ranked:
+        if best[position] <= plan["reach"]:
+            break
+        x, y = whole["points"][position]
+        module = whole["nearest"](position)
+        whole["beyond"].append((whole["names"][position], x, y, best[position], module))
+        notes.append("%s at (%.3f, %.3f) um is %.3f um from module %02d"
+                     % (whole["names"][position], x, y, best[position], module))
+    worst = ranked[0]
+    x, y = whole["points"][worst]
+    whole["worst"] = (whole["names"][worst], x, y, best[worst], whole["nearest"](worst))
+    detail = ("%d of %d modules whole; largest %.3f um (limit %.1f), %s at (%.3f, %.3f) um to module %02d; "
+              "%s beyond reach" % (len(whole["modules"]), len(reach["geometry"]), best[worst], plan["reach"],
+                                   whole["names"][worst], x, y, whole["worst"][4],
+                                   counted(len(whole["beyond"]), "cell")))
+    report.inform("reach of whole modules", detail, notes)
+
+
+def run_checks(design, cells, plan, expected=None):
     report = Report()
     modules = find_modules(design)
+    used = find_use(design, cells, modules)
     check_modules(report, design, plan, modules)
-    check_ties(report, design, cells, plan, modules)
-    check_flops(report, design, cells, plan, modules)
-    check_outputs(report, design, cells, modules)
+    check_ties(report, design, cells, plan, modules, used)
+    check_flops(report, design, cells, plan, modules, used)
+    check_outputs(report, design, cells, modules, used)
     check_placement(report, design, cells, modules)
+    check_use(report, modules, used, expected)
     reach = check_reach(report, design, cells, plan, modules)
-    return report, modules, reach
+    report_whole_reach(report, design, cells, plan, reach, used)
+    return report, modules, reach, used
 
 
 # SPARE LIST
@@ -567,23 +759,47 @@ def free_pins(design, cells, name, tie_net):
     return free
 
 
-def write_list(path, def_path, design, cells, plan, modules, reach):
+def place_text(design, location):
+    if location is None:
+        return "unplaced unplaced -"
+    return "%8.3f %8.3f %-2s" % (location[0] / design["units"], location[1] / design["units"], location[2])
+
+
+def write_list(path, def_path, design, cells, plan, modules, reach, used):
     order = [role for role, _ in plan["roles"]]
     rank = {role: position for position, role in enumerate(order)}
+    whole = reach.get("whole", {})
+    taken = {}
+    for use in used.values():
+        taken[use["module"]] = taken.get(use["module"], 0) + 1
+    if whole.get("worst"):
+        summary = "%d modules whole, reaching every cell within %.3f um, %s beyond %.1f um" % (
+            len(whole["modules"]), whole["worst"][3], counted(len(whole["beyond"]), "cell"), plan["reach"])
+    else:
+        summary = "%d modules whole" % len(whole.get("modules", []))
     lines = [
         "# Generated by scripts/spares.py from %s. Do not edit by hand." % os.path.relpath(def_path),
         "# Spare modules of %d cells, reach %.1f um from a logic cell to the farthest cell of a module."
         % (len(order), plan["reach"]),
-        "# module <index> <centre x y> <box x0 y0 x1 y1> <logic cells within reach>, in um",
+        "# A cell is used once a tied input has left its module's tie net or an output drives a load off the",
+        "# scan chain. A module is whole while none of its cells is used.",
+        "# %s used in %s; %s." % (counted(len(used), "cell"), counted(len(taken), "module"), summary),
+        "# module <index> <centre x y> <box x0 y0 x1 y1> <logic cells within reach> <used cells>, in um",
     ]
     for index in sorted(modules):
         shape = reach["geometry"].get(index)
         if shape is None:
-            lines.append("module %02d unplaced" % index)
+            lines.append("module %02d unplaced %d" % (index, taken.get(index, 0)))
             continue
         within = sum(1 for distance in reach["distances"][index] if distance <= plan["reach"])
-        lines.append("module %02d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %6d"
-                     % ((index,) + shape["centre"] + shape["box"] + (within,)))
+        lines.append("module %02d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %6d %2d"
+                     % ((index,) + shape["centre"] + shape["box"] + (within, taken.get(index, 0))))
+    lines.append("# used <module> <role> <instance> <cell> <origin x y in um> <orientation> <moved pins as pin:net>")
+    for name in sorted(used):
+        use = used[name]
+        pins = ",".join("%s:%s" % (pin, net) for pin, net, _ in use["pins"])
+        lines.append("used %02d %-6s %-16s %-20s %s %s" % (use["module"], use["role"], name, use["master"],
+                                                             place_text(design, design["components"][name][1]), pins))
     lines.append("# cell <module> <role> <instance> <cell> <origin x y in um> <orientation> <free pins>")
     for index in sorted(modules):
         members = modules[index]
@@ -591,12 +807,12 @@ def write_list(path, def_path, design, cells, plan, modules, reach):
         for role in sorted(members, key=lambda role: (rank.get(role, len(rank)), role)):
             name = members[role]
             master, location = design["components"][name]
-            if location is None:
-                place = "unplaced unplaced -"
-            else:
-                place = "%8.3f %8.3f %-2s" % (location[0] / design["units"], location[1] / design["units"], location[2])
             free = free_pins(design, cells, name, tie_net)
-            lines.append("cell %02d %-6s %-16s %-20s %s %s" % (index, role, name, master, place, ",".join(free) or "-"))
+            lines.append("cell %02d %-6s %-16s %-20s %s %s"
+                         % (index, role, name, master, place_text(design, location), ",".join(free) or "-"))
+    lines.append("# beyond <cell> <centre x y> <distance to its nearest whole module> <that module>, in um")
+    for name, x, y, distance, module in whole.get("beyond", []):
+        lines.append("beyond %s %8.3f %8.3f %7.3f %02d" % (name, x, y, distance, module))
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -620,73 +836,158 @@ def without_terminal(design, terminal):
     return {"units": design["units"], "components": design["components"], "nets": nets, "pin_net": pin_net}
 
 
-def self_test(design, cells, plan, modules, report, reach):
+def moved(design, terminal, net):
+    """A copy with one terminal taken off its net and put on another, which may be new."""
+    nets = dict(design["nets"])
+    old = design["pin_net"].get(terminal)
+    if old is not None:
+        nets[old] = [other for other in nets[old] if other != terminal]
+    nets[net] = nets.get(net, []) + [terminal]
+    pin_net = dict(design["pin_net"])
+    pin_net[terminal] = net
+    return {"units": design["units"], "components": design["components"], "nets": nets, "pin_net": pin_net}
+
+
+def free_gate(design, cells, plan, members, direction):
+    """First free gate of a module with a pin of the given direction, as (name, pin)."""
+    tie_net = design["pin_net"].get((members.get("tie"), "L"))
+    for role, _ in plan["roles"][1:]:
+        name = members.get(role)
+        master = design["components"].get(name, ("", None))[0]
+        if name is None or FLOP.match(master):
+            continue
+        for pin, pin_direction in sorted(cells[master]["pins"].items()):
+            net = design["pin_net"].get((name, pin))
+            if pin_direction != direction:
+                continue
+            free = net == tie_net if direction == "input" else not loads(design, net, (name, pin))
+            if free:
+                return name, pin
+    return None
+
+
+def logic_input(design, cells, names):
+    """First input of the named gates that is on a net with a driver, as (cell, pin, net).
+
+    Buffers, inverters, flops and clock gates are passed over, so that the
+    copy keeps the clock, scan enable and scan paths that other checks trace.
+    """
+    for name in names:
+        master = design["components"].get(name, ("", None))[0]
+        if FLOP.match(master) or ICG.match(master) or single_input(design, cells, name):
+            continue
+        for pin, direction in sorted(cells.get(master, {}).get("pins", {}).items()):
+            net = design["pin_net"].get((name, pin))
+            if direction == "input" and net and not TIE_NET.match(net) and driver(design, cells, net):
+                return name, pin, net
+    return None
+
+
+def self_test(design, cells, plan, modules, report, reach, used, expected):
     """Each bad copy must give a fault in its check that the design itself does not have."""
-    if "worst" not in reach:
+    if "worst" not in reach or not reach.get("whole", {}).get("worst"):
         print("self-test: the reach could not be measured on the design, so no bad copy can be made")
         return False
+    listed = set(used) if expected is None else expected
     trials = []
 
     worst, module = reach["worst"]
     removed = set(modules[module].values())
     trials.append(("module %02d removed, the nearest to %s (%.3f um)"
                    % (module, reach["names"][worst], reach["best"][worst]),
-                   without_cells(design, removed), "reach"))
+                   without_cells(design, removed), listed, "reach", None))
 
     gate = None
     for index in sorted(modules):
-        tie_net = design["pin_net"].get((modules[index].get("tie"), "L"))
-        for role, _ in plan["roles"][1:]:
-            name = modules[index].get(role)
-            master = design["components"].get(name, ("", None))[0]
-            if name is None or FLOP.match(master):
-                continue
-            pins = [pin for pin, direction in sorted(cells[master]["pins"].items()) if direction == "input"
-                    and design["pin_net"].get((name, pin)) == tie_net]
-            if pins:
-                gate = (name, pins[0], tie_net)
-                break
-        if gate:
+        found = free_gate(design, cells, plan, modules[index], "input")
+        if found:
+            gate = found + (design["pin_net"][found],)
             break
     if gate is None:
         print("self-test: no spare gate input on a tie net to disconnect")
         return False
-    trials.append(("%s/%s disconnected from %s" % gate, without_terminal(design, gate[:2]), "tie inputs"))
+    trials.append(("%s/%s disconnected from %s" % gate, without_terminal(design, gate[:2]), listed,
+                   "tie inputs", None))
 
-    known = {(name, fault) for name, faults, _ in report.results for fault in faults}
+    # Uses that the list of used cells does not give
+    whole = reach["whole"]
+    ranked = sorted(range(len(whole["best"])), key=lambda position: -whole["best"][position])
+    load = logic_input(design, cells, [whole["names"][position] for position in ranked])
+    if load is None:
+        print("self-test: no logic input on a driven net to take for a spare")
+        return False
+    trials.append(("%s/%s moved onto %s, not listed as used" % (gate[0], gate[1], load[2]),
+                   moved(design, gate[:2], load[2]), listed, "used spares", None))
+
+    name, x, y, distance, module = whole["worst"]
+    output = free_gate(design, cells, plan, modules[module], "output")
+    if output is None:
+        print("self-test: module %02d has no free gate output" % module)
+        return False
+    copy = moved(moved(design, output, "spare_self_test"), load[:2], "spare_self_test")
+    trials.append(("%s/%s drives %s/%s, so module %02d, the nearest whole one to %s (%.3f um), is no longer whole"
+                   % (output + load[:2] + (module, name, distance)),
+                   copy, listed, "used spares",
+                   lambda result: module not in result["whole"]["modules"]))
+
+    spare_names = sorted(name for members in modules.values() for name in members.values() if name not in used)
+    free = next((name for name in spare_names if name.endswith("_fa")), spare_names[0])
+    trials.append(("%s listed as used while it is free" % free, design, listed | {free}, "used spares", None))
+
+    known = {(name, fault) for name, faults, _ in report.results for fault in faults or []}
     good = True
-    for description, copy, expected in trials:
-        result, _, _ = run_checks(copy, cells, plan)
+    for description, copy, copy_listed, expected_check, condition in trials:
+        result, _, copy_reach, _ = run_checks(copy, cells, plan, copy_listed)
         new = [(name, [fault for fault in faults if (name, fault) not in known], detail)
                for name, faults, detail in result.failed()]
         new = [entry for entry in new if entry[1]]
-        caught = any(name == expected for name, _, _ in new)
+        caught = any(name == expected_check for name, _, _ in new)
+        if condition is not None:
+            caught = caught and condition(copy_reach)
         good = good and caught
-        print("self-test: %s: %s %s" % (description, "FAIL from" if caught else "NOT caught by", expected))
+        print("self-test: %s: %s %s" % (description, "FAIL from" if caught else "NOT caught by", expected_check))
         for name, faults, detail in new:
             print("  FAIL %s: %s" % (name, detail))
             for fault in faults[:3]:
                 print("    %s" % fault)
             if len(faults) > 3:
                 print("    and %d more" % (len(faults) - 3))
+        if condition is not None:
+            print("  INFO reach of whole modules: %s" % result.detail("reach of whole modules"))
     return good
+
+
+def read_names(values, files):
+    if values is None and not files:
+        return None
+    names = set(values or [])
+    for path in files or []:
+        with open(path) as handle:
+            for line in handle:
+                names.update(line.split("#")[0].split())
+    return names
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="spare modules of a placed or routed DEF: whole, tied and within reach")
+        description="spare modules of a placed or routed DEF: whole, tied and within reach, and the cells a fix used")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--list", dest="list_file", help="write the spare list to this file")
+    parser.add_argument("--expect-used", nargs="*", metavar="CELL",
+                        help="spare cells that the fix used; without a name, none")
+    parser.add_argument("--expect-used-file", action="append", metavar="FILE",
+                        help="file of spare cells that the fix used, by whitespace, with # comments")
     parser.add_argument("--self-test", action="store_true",
-                        help="remove the module nearest the worst-served cell, then untie one gate input, "
-                             "and expect a failure from each")
+                        help="remove the module nearest the worst-served cell, untie one gate input, give a spare "
+                             "a use or a list entry that the other does not have, and expect a failure from each")
     arguments = parser.parse_args()
     start = time.time()
 
     try:
         plan = spare_plan(read_settings(arguments.settings))
+        expected = read_names(arguments.expect_used, arguments.expect_used_file)
         cells = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
     except (OSError, ValueError, SpareError) as error:
@@ -695,11 +996,12 @@ def main():
         return 1
     read_time = time.time() - start
 
-    report, modules, reach = run_checks(design, cells, plan)
+    report, modules, reach, used = run_checks(design, cells, plan, expected)
     good = not report.failed()
     if arguments.self_test:
-        print("design %s: %d checks, failed: %s" % (arguments.def_file, len(report.results),
-                                                     ", ".join(name for name, _, _ in report.failed()) or "none"))
+        print("design %s: %d checks, failed: %s; %d spare cells used" % (
+            arguments.def_file, len(report.checks()),
+            ", ".join(name for name, _, _ in report.failed()) or "none", len(used)))
     else:
         print("design %s" % arguments.def_file)
         for line in report.lines():
@@ -708,7 +1010,7 @@ def main():
 
     if arguments.list_file:
         if modules and reach["geometry"]:
-            write_list(arguments.list_file, arguments.def_file, design, cells, plan, modules, reach)
+            write_list(arguments.list_file, arguments.def_file, design, cells, plan, modules, reach, used)
             print("list %s" % arguments.list_file)
         else:
             print("FAIL list: no placed spare module to list")
@@ -717,7 +1019,7 @@ def main():
     # A design that already fails a check still has a self-test: only the faults
     # that a bad copy adds count for it.
     if arguments.self_test:
-        passed = self_test(design, cells, plan, modules, report, reach)
+        passed = self_test(design, cells, plan, modules, report, reach, used, expected)
         print("spares self-test PASS" if passed else "spares self-test FAIL")
         return 0 if passed else 1
     print("spares PASS" if good else "spares FAIL")

@@ -55,6 +55,7 @@ else ifeq ($(GRADE),gemv_b_eco2)
   ECO_SOURCE_DIR := $(BUILD_DIR)/src
   ECO_PATCHES    := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch
   SPARE_STAGE    := 3_spares
+  SPARE_USED     := eco/eco2_spares.txt
   METAL_ECO      := 1
 else
   $(error GRADE is gemv, gemv_fast, gemv_eco1, gemv_b or gemv_b_eco2, not $(GRADE))
@@ -254,7 +255,7 @@ $(STAMP_DIR)/gds.sha256: $(PNR_DIR)/$(LAST_STAGE).odb FORCE
 	$(call content_stamp,$(PNR_DIR)/final.def flow/gds.py,$(SC_GDS) $(KLAYOUT_TECH))
 
 $(STAMP_DIR)/handoff.sha256: $(PNR_DIR)/final.gds FORCE
-	$(call content_stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/handoff.tcl scripts/scan_chains.py $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_COMMON) $(if $(SPARE_STAGE),scripts/spares.py),)
+	$(call content_stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/handoff.tcl scripts/scan_chains.py $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_COMMON) $(if $(SPARE_STAGE),scripts/spares.py) $(SPARE_USED) $(if $(METAL_ECO),scripts/mask_layers.py $(ECO_BASE_DIR)/final.gds),)
 
 $(STAMP_DIR)/equivalence.sha256: $(EQ_NETLIST) $(SYN_DIR)/reset_registers.txt FORCE
 	$(call content_stamp,$(EQ_NETLIST) $(SYN_DIR)/reference/ref.v tools/equivalence.sh,)
@@ -388,8 +389,11 @@ $(PNR_DIR)/$(DESIGN_TOP)_routed.png: $(PNR_DIR)/final.gds flow/picture.tcl
 
 # SPARE CELLS
 # Revision B's modules are whole, tied and within reach of every logic cell.
+# A metal-only level lists the spare cells that its change uses in SPARE_USED;
+# the check fails where the routed layout uses others, and expects none without it.
 SPARE_CHECK = python3 scripts/spares.py --def $(PNR_DIR)/final.def --settings $(GRADE_SETTINGS) \
-  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(SPARE_USED),--expect-used-file $(SPARE_USED),--expect-used)
+MASK_LAYERS = python3 scripts/mask_layers.py --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp $(KLAYOUT_TECH)
 
 # HAND-OFF VIEWS
 # One session a corner, from a copy of the constraints without the port driving
@@ -407,6 +411,8 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/handoff.sha256
 	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/$(GRADE).v
 	$(if $(SPARE_STAGE),$(SPARE_CHECK) --list $(HANDOFF_DIR)/$(GRADE)_spares.txt > $(HANDOFF_DIR)/work/spares.log \
 	  || { cat $(HANDOFF_DIR)/work/spares.log; exit 1; })
+	$(if $(METAL_ECO),$(MASK_LAYERS) --base $(ECO_BASE_DIR)/final.gds --eco $(PNR_DIR)/final.gds \
+	  --output $(HANDOFF_DIR)/$(GRADE)_masks.txt > $(HANDOFF_DIR)/work/masks.log || { cat $(HANDOFF_DIR)/work/masks.log; exit 1; })
 	cd $(HANDOFF_DIR) && sha256sum $(GRADE)* > manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
 
@@ -487,44 +493,103 @@ SIGNOFF_JOBS   ?= 4
 # Landing checks: function on the RTL, the flow through placement with the proof
 # of the placed netlist against the RTL and its self-test, the early sign-off run
 # on the placed DEF, and the floorplan, scan and threshold-voltage targets. The
-# 1.2 GHz grade runs the bench at its period, checks its copy of the released
-# pins, and repeats the flow, the proof, the early run and the Vt count.
+# 1.2 GHz grade runs the bench at its period and repeats the flow, the proof, the
+# early run and the Vt count. Each ECO level runs the bench on its patched RTL.
+# The levels run side by side, and so do a grade's steps once its placement
+# stands. Each step writes only its own level's build and sign-off folders and
+# leaves a mark in build/ci when it passes. The sub-make goes on past a failure
+# (-k), so the last line counts every failed step.
+CI_GRADES := gemv gemv_fast
+CI_ECOS   := gemv_eco1 gemv_b gemv_b_eco2
+CI_STEPS  := $(foreach grade,$(CI_GRADES),$(addprefix $(grade).,function layout proof early checks)) \
+  $(addsuffix .bench,$(CI_ECOS))
+CI_MARKS  := build/ci
+
+# Thread counts are fixed whatever the caller gives, so that runs repeat. At
+# most 8 steps run at once, a grade's tools on 4 threads each and an ECO bench
+# on 2, for a machine of about 15 cores.
+CI_JOBS        := 8
+CI_THREADS     := 4
+CI_ECO_THREADS := 2
+
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
-	$(MAKE) place check-layout LAYOUT_STAGE=4_place
-	$(MAKE) equivalence equivalence-selftest EQ_STAGE=4_place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
-	$(MAKE) vt-mix scan-shift xprop xprop-placed CHECKS_PLACED=$(PNR_DIR)/4_place
-	$(MAKE) ci-grade GRADE=gemv_fast
-	$(MAKE) ci-eco GRADE=gemv_eco1
-	$(MAKE) ci-eco GRADE=gemv_b
-	@echo "ci: 8 passed, 0 failed"
+	@rm -rf $(CI_MARKS) && mkdir -p $(CI_MARKS)
+	-$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(addprefix ci-grade.,$(CI_GRADES)) $(addprefix ci-eco.,$(CI_ECOS))
+	@failed=""; for step in $(CI_STEPS); do [ -e $(CI_MARKS)/$$step ] || failed="$$failed $$step"; done; \
+	  set -- $$failed; echo "ci: $$(( $(words $(CI_STEPS)) - $$# )) passed, $$# failed$${1:+ ($$*)}"; [ $$# -eq 0 ]
 
-ci-grade:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
-	$(MAKE) pin-places-check
-	$(MAKE) place check-layout LAYOUT_STAGE=4_place
-	$(MAKE) equivalence EQ_STAGE=4_place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
-	$(MAKE) vt-mix CHECKS_PLACED=$(PNR_DIR)/4_place
+.PHONY: $(addprefix ci-grade.,$(CI_GRADES)) $(addprefix ci-eco.,$(CI_ECOS))
+$(addprefix ci-grade.,$(CI_GRADES)): ci-grade.%:
+	$(MAKE) ci-grade GRADE=$* NUM_THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) CHECKS_THREADS=$(CI_THREADS)
 
-# ECO 1's patches apply to the released sources, and the bench passes on the
-# patched RTL, for ECO 1 and for revision B, which builds the same patch.
-# Their layouts and whole sign-off runs are in make signoff.
+$(addprefix ci-eco.,$(CI_ECOS)): ci-eco.%:
+	$(MAKE) ci-eco GRADE=$* SIGNOFF_JOBS=$(CI_ECO_THREADS)
+
+# ONE GRADE
+ifeq ($(GRADE),gemv)
+  CI_FUNCTION := lock,design,bench,coverage,mutants
+  CI_PROOF    := equivalence equivalence-selftest
+  CI_CHECKS   := vt-mix scan-shift xprop xprop-placed
+else
+  CI_FUNCTION := lock,design,bench
+  CI_PROOF    := equivalence
+  CI_CHECKS   := vt-mix
+endif
+ci_pass = @mkdir -p $(CI_MARKS) && touch $(CI_MARKS)/$(GRADE).$(1)
+
+# A step's own make runs its goals one at a time, since the flow and the checks
+# were written for that (the four-state runs share one folder of cell models).
+ifdef CI_SERIAL
+.NOTPARALLEL:
+endif
+
+.PHONY: ci-function ci-layout ci-proof ci-early ci-checks
+ci-grade: ci-function ci-layout ci-proof ci-early ci-checks
+ci-proof ci-early ci-checks: ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
+	$(call ci_pass,function)
+
+# The released grade's floorplan is compared with the pins that the 1.2 GHz
+# grade reads. The comparison makes that floorplan again, so it must follow the
+# placement in the same folder and never run beside the other steps' makes.
+ci-layout:
+	$(MAKE) place check-layout LAYOUT_STAGE=4_place CI_SERIAL=1
+	$(if $(filter gemv,$(GRADE)),$(MAKE) pin-places-check CI_SERIAL=1)
+	$(call ci_pass,layout)
+
+ci-proof:
+	$(MAKE) $(CI_PROOF) EQ_STAGE=4_place CI_SERIAL=1
+	$(call ci_pass,proof)
+
+ci-early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
+	$(call ci_pass,early)
+
+ci-checks:
+	$(MAKE) $(CI_CHECKS) CHECKS_PLACED=$(PNR_DIR)/4_place CI_SERIAL=1
+	$(call ci_pass,checks)
+
+# An ECO level's patches apply to a copy of the released sources, and the bench
+# passes on the patched RTL. Revision B builds ECO 1's patch, and ECO 2 adds its
+# own on top. Their layouts and whole sign-off runs are in make signoff.
 ci-eco:
-	$(MAKE) eco-sources
+	$(MAKE) eco-sources CI_SERIAL=1
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
+	$(call ci_pass,bench)
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks on the routed layout.
-# With no GRADE on the command line, every level runs in turn: both grades, then
-# ECO 1 on the released layout.
+# With no GRADE on the command line, every level runs in turn: both grades, ECO 1
+# on the released layout, revision B, then ECO 2 on revision B's layout.
 ifeq ($(origin GRADE),file)
 signoff:
 	$(MAKE) signoff GRADE=gemv
 	$(MAKE) signoff GRADE=gemv_fast
 	$(MAKE) signoff GRADE=gemv_eco1
 	$(MAKE) signoff GRADE=gemv_b
+	$(MAKE) signoff GRADE=gemv_b_eco2
 else
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(GRADE)
@@ -532,16 +597,22 @@ signoff: layout
 endif
 
 signoff-checks:
-	$(MAKE) vt-mix scan-shift xprop-placed idle-power checks-selftest $(if $(SPARE_STAGE),spares) \
+	$(MAKE) vt-mix scan-shift xprop-placed idle-power checks-selftest $(if $(SPARE_STAGE),spares) $(if $(METAL_ECO),mask-layers) \
 	  CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
+
+# The layer comparison finds a shape added to one layer of a copy, and fails on
+# a file that it cannot read.
+.PHONY: mask-layers
+mask-layers: $(PNR_DIR)/final.gds
+	$(MASK_LAYERS) --self-test --base $(PNR_DIR)/final.gds
 
 .PHONY: spares spare-list
 spares: $(PNR_DIR)/final.def
 	$(SPARE_CHECK)
 	$(SPARE_CHECK) --self-test
 
-# doc/gemv_b_spares.txt is generated by this target from revision B's routed
-# DEF, as the hand-off's list is, and committed.
+# doc/gemv_b_spares.txt and doc/gemv_b_eco2_spares.txt are generated by this
+# target from each level's routed DEF, as the hand-off's list is, and committed.
 spare-list: $(PNR_DIR)/final.def
 	$(SPARE_CHECK) --list doc/$(GRADE)_spares.txt
 

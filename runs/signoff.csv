@@ -33,6 +33,23 @@ gemv_b,setup_slack_ns,0.020561
 gemv_b,synth_cells,38375
 gemv_b,timed_endpoints,49571
 gemv_b,wire_length_um,576372
+gemv_b_eco2,bench_cycles_per_row,9.94
+gemv_b_eco2,bench_idle_end_ns,11187
+gemv_b_eco2,bench_idle_start_ns,9401
+gemv_b_eco2,bench_load_end_ns,9320
+gemv_b_eco2,bench_load_start_ns,647
+gemv_b_eco2,cell_area_um2,8264.45
+gemv_b_eco2,core_area_um2,21747.6
+gemv_b_eco2,die_area_um2,23051.4
+gemv_b_eco2,excepted_endpoints,0
+gemv_b_eco2,exceptions,1
+gemv_b_eco2,hold_slack_ns,0.01001
+gemv_b_eco2,period_ns,0.893
+gemv_b_eco2,power_mw,56.8775
+gemv_b_eco2,setup_slack_ns,0.02056
+gemv_b_eco2,synth_cells,38150
+gemv_b_eco2,timed_endpoints,49573
+gemv_b_eco2,wire_length_um,576465
 gemv_b_metal,bench_cycles_per_row,9.94
 gemv_b_metal,bench_idle_end_ns,11187
 gemv_b_metal,bench_idle_start_ns,9401

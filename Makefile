@@ -447,38 +447,6 @@ clean-layout:
 	  $(STAMP_DIR)/route.sha256 $(STAMP_DIR)/eco.sha256 $(STAMP_DIR)/gds.sha256 $(STAMP_DIR)/handoff.sha256 \
 	  $(STAMP_DIR)/equivalence.sha256
 
-# METAL-ONLY REHEARSAL (revision B)
-# Two function-keeping changes on revision B's routed layout, made with its spare
-# cells and metal alone (flow/metal_rehearsal.tcl), then the whole sign-off run of
-# the result, whose frozen table holds the base layers to revision B's final.def.
-# The rehearsal is not a level: it has no hand-off and no release.
-METAL_DIR := $(BUILD_DIR)/metal
-.PHONY: metal-rehearsal
-metal-rehearsal: $(METAL_DIR)/final.gds
-	$(SIGNOFF) run signoff/gemv_b_metal.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/gemv_b_metal
-
-$(STAMP_DIR)/metal.sha256: $(PNR_DIR)/$(LAST_STAGE).odb FORCE
-	$(call content_stamp,$(PNR_DIR)/final.def $(PNR_DIR)/final_SS.spef $(PNR_DIR)/final_FF.spef flow/metal_rehearsal.tcl $(LAYOUT_COMMON) $(LAYOUT_REPORTS),$(SLOW_LIBS) $(FAST_LIBS))
-
-# The stage runs in a make of its own, whose layout folder is the rehearsal's and
-# whose start is revision B's routed database.
-$(METAL_DIR)/final.odb: $(STAMP_DIR)/metal.sha256
-	@if [ "$(GRADE)" != gemv_b ]; then echo "metal-rehearsal: revision B only (GRADE=gemv_b)"; exit 1; fi
-	$(MAKE) metal-stage PNR_DIR=$(abspath $(METAL_DIR)) ECO_BASE_DIR=$(PNR_DIR)
-
-.PHONY: metal-stage
-metal-stage:
-	@case "$(PNR_DIR)" in */metal) ;; *) echo "metal-stage: run by make metal-rehearsal"; exit 1;; esac
-	mkdir -p $(PNR_DIR)
-	$(call run_layout,metal,metal_rehearsal)
-	@cat $(PNR_DIR)/metal_change.rpt
-
-$(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb
-	$(TIMED) $(METAL_DIR)/final_gds.time python3 flow/gds.py --def $(METAL_DIR)/final.def --output $@ \
-	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) \
-	  --allow-empty 'fakeram7_.*' 'fakeregfile_.*' > $(METAL_DIR)/final_gds.log 2>&1 || { tail -20 $(METAL_DIR)/final_gds.log; exit 1; }
-	@tail -3 $(METAL_DIR)/final_gds.log
-
 include scripts/checks.mk
 
 # SIGN-OFF

@@ -7,8 +7,9 @@ to 29 come from a review of the plan as changed for 10 lanes, rows 30 to 32 from
 gate-level simulation and the scan shift simulation found in the design, and rows 33 to 36 from a review of
 the change to three slice registers. Rows 37 to 41 come from a review of the plan as changed for the
 1.2 GHz grade, rows 42 to 56 from a review of the specification change and plan of ECO 1 (parity on
-``r_data[46]``), and rows 57 to 77 from a review of the plan of revision B (spare cells and the reset path
-into the core gate). Each fix
+``r_data[46]``), rows 57 to 77 from a review of the plan of revision B (spare cells and the reset path
+into the core gate), and rows 78 to 91 from a review of the plan of ECO 2 (the sequence bit on
+``r_data[47]``, in metal alone on revision B) in its first version. Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -501,3 +502,73 @@ with ``+seed=N``.
      - minor
      - The integration notes say the top level balances to revision B's own Liberty views.
      - integration notes (Revision B)
+   * - 78
+     - The plan had no bench or model change for bit 47, so a broken sequence bit could pass.
+     - serious
+     - ``eco/eco2_bench.patch`` checks bit 47 against a count of transfers since the reset and bit 46 in every cycle after E1+12, offered or held, including a result taken at E0, resets with results in the output register and skid entry, single-edge resets while results are on their way, and the earliest result after a reset. It fails on revision B's RTL in all 12 runs.
+     - bench (all runs); runs 019, 020
+   * - 79
+     - An arrival while the skid entry is full and popping is the only case that needs the ``skid_valid`` term, and the bench may never reach it.
+     - major
+     - Measured: no run of the bench reaches it (a probe in a copy of the RTL counted 0 such arrivals and 2,529 arrivals beside a transfer with the skid entry empty). The credit count leaves the skid entry empty whenever a result arrives, so the term only guards. Its gates are proved equal to the RTL by ``equiv`` and ``rtl``; a mutant that drops the term would survive, which is listed as a weakness.
+     - run 020 (probe); README weaknesses
+   * - 80
+     - The RTL is right by reasoning in every case of the output buffer, but unproven.
+     - minor
+     - The bench's every-cycle check covers each reachable case (skid entry empty or full, transfer and arrival together, back-pressure, resets in mid-traffic). No formal property was written.
+     - bench; none formal
+   * - 81
+     - The gate-level description was inconsistent and named no pins before the change.
+     - major
+     - The plan now gives each cell's inputs before and after, and the stage's change report lists every pin move. ``_0525_`` feeds only ``u_rob._1368_``. Sign-off's ``equiv`` proves the routed netlist equal to the patched synthesis register by register, and ``lvs`` checks the GDS against it.
+     - plan (ECO 2); run 020 (equiv, lvs)
+   * - 82
+     - The timing table seemed inconsistent for the skid entry's bit 46.
+     - minor
+     - The skid entry's path from ``u_rob._1370_`` is one inverter, the output register's an OAI22 and AO22, so the new term's worst path ends at the output register. The extracted figures of run 020 are in the run record beside the plan's.
+     - run 020 (eco2_change.rpt)
+   * - 83
+     - The output register's own loop got shorter in the first version.
+     - minor
+     - In the second version the loop goes through the spare AO22: hold at FF rose from 32.7 to 55.2 ps.
+     - run 020
+   * - 84
+     - Timing rests on placement estimates, and the other loads of the nets that gain a pin are not checked.
+     - major
+     - Sign-off's ``slack`` and ``electrical`` check every path and pin of the routed, extracted layout at every corner and mode. ``net5809`` is the ROB's ``rob_rst`` buffer, not on the ``rst_n`` path into the core gate.
+     - run 020 (slack, electrical)
+   * - 85
+     - The output port's clock-to-output changes, so the Liberty views differ from revision B's.
+     - minor
+     - The hand-off writes the ECO's own Liberty views; the integration notes say that the top level times with them. The port keeps more than 170 ps of its budget.
+     - integration notes (ECO 2); run 020
+   * - 86
+     - The loss of spare reach was not measured, and the freed cells were not listed.
+     - major
+     - ``scripts/spares.py`` reports the reach of the whole modules after the ECO and the cells that lose their module within 19.7 um, and the spare list marks the used cells. The tie cell that fed ``skid_data[47]`` is not a spare and is not listed.
+     - run 020 (spares)
+   * - 87
+     - Metal-only was asserted, not proved: no layer list and no goal for nets routed again.
+     - major
+     - The frozen table keeps ``base_layers`` with no exception, the goals hold cells added, removed, moved and resized at 0, and ``scripts/mask_layers.py`` compares revision B's and the ECO's GDS layer by layer; the hand-off lists the layers that differ. DRC, LVS and antenna run on the ECO's GDS.
+     - run 020 (frozen, goals, mask layers)
+   * - 88
+     - ``dont_touch`` was not restored after the edit.
+     - minor
+     - The stage sets ``dont_touch`` again on module 12's gates and tie net (the spare flop stays free, as in revision B).
+     - flow (ECO 2 stage)
+   * - 89
+     - Several claims had no figure: slew and capacitance of the new nets, power, idle ratio and Vt mix.
+     - minor
+     - Sign-off's electrical and power checks and the project's own checks run on the ECO's layout, and the run record gives their figures.
+     - run 020
+   * - 90
+     - Internal words no longer hold even parity on their own, since bit 46 covers a bit 47 that the skid entry did not hold in the first version.
+     - minor
+     - In the second version the skid entry holds bit 47 with its word, so every internal word is even. No internal assertion checks parity; the bench checks it at the port.
+     - bench
+   * - 91
+     - Scan and reset need the usual checks on the ECO's netlist.
+     - minor
+     - The scan shift simulation and the four-state reset run are in ``make signoff-checks GRADE=gemv_b_eco2``; the chains are revision B's.
+     - run 020

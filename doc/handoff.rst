@@ -365,6 +365,133 @@ Clock insertion delay to the registers is 295.4 ps at SS, 214.1 ps at TT and 168
    * - Coverage, mutants
      - 100% of lines and branches; 28 of 30 and 19 of 20 caught, the survivors 11, 27 and 105 as released
 
+ECO 2
+-----
+
+ECO 2 (``gemv_b_eco2``) makes ``r_data[47]`` the sequence bit on revision B's routed layout in metal alone:
+``spare_12_xnor`` forms the arriving word's bit from ``r_data[47]`` and ``skid_valid`` for the skid entry's
+flop, ``spare_12_xor`` adds it to the tag half of the parity tree, and ``spare_12_ao22`` gives the output
+register's ``AO32`` the select between the skid entry and the arriving word. Its figures come from run 020:
+``make layout GRADE=gemv_b_eco2`` (``final.def`` sha256 ``aee6d789...``), its whole sign-off run with
+``--record`` (SIGNOFF PASS, 29 passed) and ``make signoff-checks GRADE=gemv_b_eco2``. Release 1.4 (run
+021) rebuilt the same layout from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (893 ps)
+     - +20.6
+     - +134.7
+     - +192.7
+   * - hold, ``func``
+     - +25.7
+     - +17.5
+     - +10.0
+   * - setup, ``shift`` (5 ns)
+     - +2,052.2
+     - +2,347.2
+     - +2,507.2
+   * - hold, ``shift``
+     - +25.7
+     - +17.5
+     - +10.0
+
+The worst paths are revision B's: a lane's multiply at SS (+20.6 ps), ``rst_n`` into the core gate at TT and
+FF, and the scan hop out of ``spare_76_flop`` for hold. The paths that the change touched, in the flow's
+extracted timing (ps, setup at SS and hold at FF in ``func``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Through
+     - setup, rev. B
+     - setup, ECO 2
+     - hold FF, rev. B
+     - hold FF, ECO 2
+   * - ``r_data[47]`` flop ``D``
+     - +33.4
+     - +34.8
+     - +32.7
+     - +55.2
+   * - ``r_data[46]`` flop ``D``
+     - +33.2
+     - +34.9
+     - +37.4
+     - +37.5
+   * - ``skid_data[46]`` flop ``D``
+     - +162.2
+     - +154.7
+     - +134.8
+     - +116.4
+   * - ``skid_data[47]`` flop ``D``
+     - tied
+     - +564.2
+     - tied
+     - +54.9
+   * - ``spare_12_xor`` into ``u_rob._1368_``
+     - +163.2
+     - +116.2
+     - +148.3
+     - +116.4
+   * - port ``r_data[47]``
+     - +221.4
+     - +171.2
+     - +47.0
+     - +65.8
+
+Clock insertion delay, skew, port skew (11.9 ps at SS), clock slew and the scan chains are revision B's,
+since no cell or clock wire changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run 020
+   * - Frozen against revision B
+     - base layers, clock tree, pins, pin order, outline and ports unchanged (sign-off's ``frozen``, no
+       exception); 0 cells added, removed, moved or resized (goals); 13 nets changed their pins and were
+       routed again, 15 as sign-off counts them
+   * - Masks that differ from revision B
+     - M2 to M6 and V1 to V5 (10 of 45 layers, ``scripts/mask_layers.py``); every base layer equal
+   * - Spare cells
+     - 3 cells of module 12 used (``spare_12_xnor``, ``spare_12_xor``, ``spare_12_ao22``); the 1,141 others
+       tied and whole as before; 87 whole modules reach every logic cell within 19.656 um (limit 19.7 um),
+       against 17.361 um with all 88
+   * - Vt mix (cells)
+     - 0% SLVT, 40.6% LVT, 59.4% RVT
+   * - Total power, sustained workload
+     - 56.9 mW at TT (38.6 mW in the SRAM macros, estimate), as revision B
+   * - Idle power ratio
+     - IDLE_ECO2_LONG
+   * - Static IR drop
+     - VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV)
+   * - Cycles per row
+     - 9.94 (``workload`` and ``sustained6``), 11.66 (``tokens3``, the worst)
+   * - Cells
+     - revision B's 50,945 routed cells; the patched RTL synthesizes to 38,150
+   * - Scan
+     - revision B's 8 chains of 1,164 to 1,167 flops; the shift simulation passes through every chain of
+       the routed netlist
+   * - Four-state run
+     - passes on the routed netlist
+   * - DRC and LVS
+     - 0 violations on 51 of 252 windows; 0 shorts, 0 of 51,649 nets open
+   * - Equivalence
+     - sign-off's ``equiv``: routed netlist equal to the patched RTL's synthesis in full (9,334 of 9,334
+       register next states). The project's job: EQUIV_ECO2_LONG
+   * - Bench
+     - 12 runs pass on the patched RTL and, in ``gatesim``, on both netlists; the patched bench fails on
+       revision B's RTL in all 12 runs
+   * - Coverage, mutants
+     - 100% of lines and branches; 28 of 30 and 19 of 20 caught, the survivors 11, 27 and 105 as released
+
 Compare points left to random runs
 ----------------------------------
 
@@ -391,8 +518,12 @@ proof:
    * - revision B (run 016)
      - 817 of 9,334 (sign-off's count, spare flops included)
      - the same kinds, and ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``; no spare flop
+   * - ECO 2 (run 020)
+     - 814 of 9,334
+     - the same kinds, and ``u_rob.r_data[46]`` and ``u_rob.skid_data[46]``; ``r_data[47]`` and
+       ``skid_data[47]`` are proved
 
-For ECO 1 and revision B the two changed registers are also proved: sign-off's ``equiv`` takes the routed
+For ECO 1, revision B and ECO 2 the changed registers are also proved: sign-off's ``equiv`` takes the routed
 netlist to the patched synthesis, and the project's equivalence job takes that (and, for revision B, the
 placed and routed netlists) to the patched RTL.
 
@@ -415,9 +546,8 @@ Not run, estimated or open
 * The project's idle power report leaves every SRAM read-data pin, and the cells that only those pins
   drive, without activity, which understates full load by about 53 uW (run 016) and so overstates the
   idle ratio slightly. Sign-off's power figure annotates 100% of the pins.
-* Revision B: a metal-only rehearsal with two function-keeping changes (a spare inverter and a spare
-  buffer, run 018) passed the whole sign-off run with the base layers frozen; no functional fix was made
-  on the spares. A fix of ECO 1's size (18 full adders at
+* Revision B: ECO 2 used three spare cells of one module for a functional fix in metal alone (run 020).
+  A fix of ECO 1's size (18 full adders at
   one place) or one that needs a flop on the free-running clock is beyond them and would change base
   layers (plan, Spare cells).
 * ``signoff/pending`` is empty: no check of the release run is open.

@@ -340,6 +340,43 @@ The chains of revision B (run 016):
      obstruction M9         11 against     11 rectangles
    compare_lef PASS: outline and pins equal; obstructions differ on 10 of 13 layers
 
+ECO 2: sequence bit on r_data[47], in metal on revision B
+---------------------------------------------------------
+
+ECO 2 (``gemv_b_eco2``, release 1.4) makes bit 47 of ``r_data`` a sequence bit: the n-th result after a
+reset carries n mod 2, and bit 46's parity covers it (specification, Builds and bit 47). It is made on
+revision B's routed layout in metal alone: three spare cells of module 12 and three existing cells are
+rewired, and no cell is added, removed, moved or resized. The cell is still ``gemv``, in revision B's
+outline, pins, pin order and clock tree.
+
+``make handoff GRADE=gemv_b_eco2`` writes its views into ``build/eco2/handoff/`` under the name
+``gemv_b_eco2``, as for revision B, with the spare list ``gemv_b_eco2_spares.txt``, which marks the three
+used cells, and ``gemv_b_eco2_masks.txt``, the layers whose shapes differ from revision B's GDS. To take
+ECO 2 in place of revision B, the top level changes:
+
+* the metal masks M2 to M6 and the via masks V1 to V5, measured from the two GDS files layer by layer
+  (``scripts/mask_layers.py``); every base layer, M1, M7 to M9 and V6 to V8 equal revision B's;
+* the view files: GDS, both Liberty views, netlist and SPEF. The LEF's outline and pins equal revision B's;
+  its obstructions differ on M2 to M6. The clock tree and its insertion delay (295.4, 214.1 and 168.7 ps
+  at SS, TT and FF), the scan chains and their order are revision B's;
+* the receiver of the result stream, if it is to check the sequence: it keeps an expected bit, set to 1
+  at each reset of the macro, compares bit 47 of each word it takes with it and inverts it. A receiver that
+  ignores bit 47 reads ECO 2 like revision B, since bit 46 stays the even parity of the other 63 bits.
+
+Period, budgets and the SRAM power for IR stay as they are. ``r_data[47]`` now drives a spare XNOR as well
+as its output buffer, so its clock-to-output in the Liberty views differs from revision B's; it keeps more
+than 170 ps of its output budget at SS.
+
+::
+
+   $ python3 scripts/compare_lef.py build/revb/handoff/gemv_b.lef build/eco2/handoff/gemv_b_eco2.lef
+   macro gemv, size 172.476 BY 133.65; 219 pins compared
+     obstruction M2        367 against    367 rectangles, differs
+     obstruction M3       3297 against   3298 rectangles, differs
+     ...
+     obstruction M7        944 against    944 rectangles
+   compare_lef PASS: outline and pins equal; obstructions differ on 5 of 13 layers
+
 Sign-off status
 ---------------
 
@@ -351,5 +388,8 @@ run both ended in SIGNOFF PASS at 833 ps (run 013). The views of ECO 1 come from
 ``6a5e9ea``, built by ``make signoff GRADE=gemv_eco1`` on a clean checkout, whose whole sign-off run and
 ``--release`` run both ended in SIGNOFF PASS (run 015). The views of revision B come from release 1.3,
 commit ``f0b12c3``, built by ``make signoff GRADE=gemv_b`` on a clean checkout, whose whole sign-off run
-and ``--release`` run both ended in SIGNOFF PASS (run 017, with the figures of run 016). Every figure that involves the SRAM macros rests on
-their typical-only models and is an estimate. The sign-off pending list is empty.
+and ``--release`` run both ended in SIGNOFF PASS (run 017, with the figures of run 016). The views of
+ECO 2 come from release 1.4, commit ``REL14_COMMIT``, built by ``make signoff GRADE=gemv_b_eco2`` on a clean
+checkout, whose whole sign-off run and ``--release`` run both ended in SIGNOFF PASS (run 021, with the
+figures of run 020). Every figure that involves the SRAM macros rests on their typical-only models and is an
+estimate. The sign-off pending list is empty.

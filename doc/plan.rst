@@ -712,9 +712,11 @@ script. The next ECO reads it. The database refuses to reconnect a pin of a ``do
 ``dont_touch`` net (ODB-0369, ODB-0370, ODB-0372, tried on revision B's routed database), so the ECO
 clears ``dont_touch`` on the spares it uses and on their tie nets first, keeps the base layers by a frozen
 table with ``base_layers`` whose start is revision B's ``final.def``, and repairs antennas by layer
-changes only, since a diode would be a new cell. The metal-only rehearsal (``flow/metal_rehearsal.tcl``, run 018)
-takes these steps with two function-keeping changes; ``scripts/spares.py`` on its layout fails on the
-two used cells' tie inputs and outputs, so the next ECO gives the check the cells it uses.
+changes only, since a diode would be a new cell. A metal-only rehearsal (run 018) took these steps with two function-keeping changes, and ECO 2
+(below) takes them for a functional fix. ``scripts/spares.py`` tells used spares from free ones: a spare
+is used once a tied input has left its module's tie net or an output drives a load. The level names the
+spares its fix uses (``eco/eco2_spares.txt``), the check fails where the layout uses others, checks the
+free ones as before, and reports the reach of the modules that are still whole.
 
 *What it serves.* A fix of a few gates at one place draws on the modules within reach, about three for
 most cells (2.9 on average in run 016). A fix that re-forms a 6- or 7-bit count needs as many full adders at one place, and a fix in

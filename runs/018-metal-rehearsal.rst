@@ -99,3 +99,11 @@ What it shows, and what not
 * The changes are short (1 to 2 um) and on paths with slack; a fix whose spare stands near the reach
   (17.4 um) and on a path with little slack was not tried. Antennas were not checked (the kit has no
   rules), and no fix needed a spare flop.
+
+Since this run
+--------------
+
+ECO 2 (runs 019 and 020) took over the rehearsal's mechanics for a functional fix, and the spare check now
+marks used spares and checks the others. ``make metal-rehearsal``, ``flow/metal_rehearsal.tcl`` and
+``signoff/gemv_b_metal.toml`` were then removed; they stand at commit ``a441f17``, from which this run can
+be repeated.

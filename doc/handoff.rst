@@ -469,7 +469,7 @@ since no cell or clock wire changed.
    * - Total power, sustained workload
      - 56.9 mW at TT (38.6 mW in the SRAM macros, estimate), as revision B
    * - Idle power ratio
-     - IDLE_ECO2_LONG
+     - 1.29%: standard cells draw 0.236 mW idle against 18.33 mW in the sustained workload (TT, routed netlist with its extracted parasitics, SRAMs left out), as revision B
    * - Static IR drop
      - VDD 0.89% (6.2 mV), VSS 0.87% (6.1 mV)
    * - Cycles per row
@@ -485,7 +485,9 @@ since no cell or clock wire changed.
      - 0 violations on 51 of 252 windows; 0 shorts, 0 of 51,649 nets open
    * - Equivalence
      - sign-off's ``equiv``: routed netlist equal to the patched RTL's synthesis in full (9,334 of 9,334
-       register next states). The project's job: EQUIV_ECO2_LONG
+       register next states). The project's job: the patched synthesis equal to the patched RTL; on the routed netlist it ended
+       undecided (budget spent at 1,383 s, run 020), as on the released and ECO 1 netlists. Its self-test on
+       the routed netlist fails as it should
    * - Bench
      - 12 runs pass on the patched RTL and, in ``gatesim``, on both netlists; the patched bench fails on
        revision B's RTL in all 12 runs

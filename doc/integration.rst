@@ -389,7 +389,7 @@ run both ended in SIGNOFF PASS at 833 ps (run 013). The views of ECO 1 come from
 ``--release`` run both ended in SIGNOFF PASS (run 015). The views of revision B come from release 1.3,
 commit ``f0b12c3``, built by ``make signoff GRADE=gemv_b`` on a clean checkout, whose whole sign-off run
 and ``--release`` run both ended in SIGNOFF PASS (run 017, with the figures of run 016). The views of
-ECO 2 come from release 1.4, commit ``REL14_COMMIT``, built by ``make signoff GRADE=gemv_b_eco2`` on a clean
+ECO 2 come from release 1.4, commit ``6fa67e7``, built by ``make signoff GRADE=gemv_b_eco2`` on a clean
 checkout, whose whole sign-off run and ``--release`` run both ended in SIGNOFF PASS (run 021, with the
 figures of run 020). Every figure that involves the SRAM macros rests on their typical-only models and is an
 estimate. The sign-off pending list is empty.

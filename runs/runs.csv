@@ -26,3 +26,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 016,2026-12-23,4cd0dba,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,revision B: 88 fixed modules of 13 cells; reach 17.4 um; SIGNOFF PASS with record (016-revision-b.rst)
 017,2026-12-23,f0b12c3,sign-off (whole and release),20.6,0.0,10.0,0,0,8264,50945,release 1.3 from a clean checkout: make signoff for gemv gemv_fast gemv_eco1 and gemv_b SIGNOFF PASS (layouts as runs 011 012 014 016) and gemv_b --release SIGNOFF PASS (017-release-1.3.rst)
 018,2026-12-23,a441f17,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,metal-only rehearsal on revision B: 2 spares rewired (inverter and buffer) with the function kept; 0 cells added or moved; base_layers frozen; SIGNOFF PASS (018-metal-rehearsal.rst)
+019,2026-12-23,25e48ba,ECO stage and sign-off (frozen goals equiv slack structure),20.6,0.0,10.0,0,0,8264,50945,ECO 2 first version (bit 47 toggled in the output register; 2 spares and 2 AO32 pins): routed clean with 0 cells moved; equiv undecided on u_rob.skid_data[47] which synthesis drops; replaced (019-eco2-first-version.rst)
+020,2026-12-23,93e2276,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,ECO 2 on revision B in metal alone: 3 spares of module 12 and 3 cells rewired; 13 nets routed again; base_layers frozen; SIGNOFF PASS with record; own checks pass (020-eco2.rst)

@@ -23,7 +23,7 @@ Each is the layout from `make layout`, its whole sign-off run and the project's 
 same layouts and figures (`doc/releases.rst`). The grade's limits are the specification's for 1.2 GHz. SRAM
 timing and power rest on typical-only macro models and are estimates.
 
-| Item | Target | Measured (run 011) | gemv_fast at 833 ps (run 012) | ECO 1 (run 014) | Revision B (run 016) | ECO 2 (run 020) |
+| Item | Target | gemv (run 011) | gemv_fast at 833 ps (run 012) | ECO 1 (run 014) | Revision B (run 016) | ECO 2 (run 020) |
 |---|---|---|---|---|---|---|
 | Clock | 893 ps at SS with 5% OCV | setup slack +14.3 ps at SS, +130.1 ps at TT, +192.2 ps at FF (func) | setup +29.4 ps at SS, +136.9 ps at TT, +186.4 ps at FF | setup +12.8 ps at SS, +130.6 ps at TT, +191.9 ps at FF | setup +20.6 ps at SS, +133.9 ps at TT, +192.0 ps at FF | setup +20.6 ps at SS, +134.7 ps at TT, +192.7 ps at FF |
 | Hold | met at SS and FF, 8 ps uncertainty | +10.5 ps at FF, +24.9 ps at SS (func and shift) | +12.6 ps at FF, +32.3 ps at SS | +10.5 ps at FF, +24.8 ps at SS | +10.0 ps at FF, +25.7 ps at SS | +10.0 ps at FF, +25.7 ps at SS |

@@ -149,9 +149,11 @@ equals revision B's in outline and pins (``compare_lef.py`` PASS, obstructions d
 
 The project's equivalence job proved the patched synthesis equal to the patched RTL (EQUIVALENT, 20 s).
 On the routed netlist it ended undecided, as on the released and ECO 1 routed netlists (revision B's had
-passed in run 016), with the machine loaded by two sign-off runs::
+passed in run 016). It was run twice, first beside two sign-off runs and then with one::
 
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1383 s
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1359 s
+   diagnosis: 15281 registers have no partner
 
 Its self-test on the routed netlist finds the inverted ``r_valid`` (NOT-EQUIVALENT, exit 1), as it should.
 Sign-off's ``equiv`` proves the routed netlist equal to the synthesis in full, so the chain routed =

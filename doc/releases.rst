@@ -19,7 +19,8 @@ From a clean checkout of that commit, ``make signoff GRADE=gemv_b_eco2`` rebuilt
 sign-off run ended in SIGNOFF PASS (30 checks with ``record``), the project's own checks passed, and
 ``signoff run signoff/gemv_b_eco2.toml --release`` passed as well. From the same checkout ``gemv``,
 ``gemv_fast`` and ``gemv_eco1`` rebuilt to their released ``final.def`` (``00b2467b...``, ``8bbafb87...``,
-``0272ebf9...``), and revision B's whole sign-off run was repeated (run 021, ``runs/021-release-1.4.rst``).
+``0272ebf9...``), and the whole sign-off runs and own checks of revision B, ``gemv``, ``gemv_fast`` and ECO 1
+were repeated, each ending in SIGNOFF PASS (run 021, ``runs/021-release-1.4.rst``).
 With it, the metal-only rehearsal of release 1.3 was retired, ``make ci`` runs the levels side by side
 (267 s from a clean checkout), and the release history moved here from the README.
 

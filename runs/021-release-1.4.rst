@@ -56,7 +56,13 @@ Whole sign-off runs
    gemv
    SIGNOFF PASS gemv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-GEMV_FAST_ECO1
+   gemv_fast
+   SIGNOFF PASS gemv_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   gemv_eco1
+   SIGNOFF PASS gemv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every run's ``record`` check passed: its figures lie within 2% of its recorded row.
 
 The project's own checks (``make signoff-checks``, in each ``make signoff``) passed for ECO 2 and
 revision B:
@@ -68,7 +74,16 @@ revision B:
      PASS reach 17.361 um, spares PASS, spares self-test PASS, mask layers self-test PASS
    gemv_b: the same, with PASS used spares: 0 cells used in 0 modules, 0 listed
 
-OWN_CHECKS_OTHERS
+and for ``gemv``, ``gemv_fast`` and ECO 1 with their released figures:
+
+::
+
+   gemv:      scan_chains PASS (1154 to 1155), scan_shift PASS, xprop PASS, idle_power_ratio PASS (1.29%)
+   gemv_fast: vt_mix PASS (SLVT 7.57% of 49411), scan_shift PASS, xprop PASS, idle_power_ratio PASS (1.75%)
+   gemv_eco1: scan_chains PASS (1154 to 1155), scan_shift PASS, xprop PASS, idle_power_ratio PASS (1.29%)
+
+``make ci`` on a clean clone of the documents' commit ``0b8565b`` with an empty ``HOME`` printed
+``ci: 13 passed, 0 failed`` in 240 s.
 
 Not repeated
 ------------

@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 018,2026-12-23,a441f17,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,metal-only rehearsal on revision B: 2 spares rewired (inverter and buffer) with the function kept; 0 cells added or moved; base_layers frozen; SIGNOFF PASS (018-metal-rehearsal.rst)
 019,2026-12-23,25e48ba,ECO stage and sign-off (frozen goals equiv slack structure),20.6,0.0,10.0,0,0,8264,50945,ECO 2 first version (bit 47 toggled in the output register; 2 spares and 2 AO32 pins): routed clean with 0 cells moved; equiv undecided on u_rob.skid_data[47] which synthesis drops; replaced (019-eco2-first-version.rst)
 020,2026-12-23,93e2276,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,ECO 2 on revision B in metal alone: 3 spares of module 12 and 3 cells rewired; 13 nets routed again; base_layers frozen; SIGNOFF PASS with record; own checks pass (020-eco2.rst)
+021,2026-12-23,6fa67e7,sign-off (whole and release),20.6,0.0,10.0,0,0,8264,50945,release 1.4 from a clean checkout: make signoff for gemv_b_eco2 gemv_b gemv gemv_fast gemv_eco1 SIGNOFF PASS (layouts as runs 020 016 011 012 014) and gemv_b_eco2 --release SIGNOFF PASS; make ci 13 passed in 240 s (021-release-1.4.rst)

@@ -51,8 +51,9 @@ timing and power rest on typical-only macro models and are estimates.
 ## Status
 
 The figures above are those of release 1.4, commit `6fa67e7` (tag `release-1.4`, run 021), whose clean
-checkout rebuilt every level to its recorded `final.def` and ended ECO 2's whole sign-off run and its
-`--release` run in SIGNOFF PASS. Later commits change documents only.
+checkout rebuilt every level to its recorded `final.def`, ended ECO 2's whole sign-off run and its
+`--release` run in SIGNOFF PASS, and repeated the whole sign-off runs and own checks of the other four
+levels, each ending in SIGNOFF PASS. Later commits change documents only.
 
 Closed: every target in the table, for every level. Each level's whole sign-off run ended in SIGNOFF PASS,
 and so did its `--release` run (`gemv` run 011, `gemv_fast` run 013, ECO 1 run 015, revision B run 017,
@@ -95,7 +96,7 @@ placed netlist, its early sign-off run and its Vt count. For ECO 1, revision B a
 level's patches to a copy of the sources and runs the lock, design and bench checks on the patched RTL, so
 ECO 2's bench check is in CI. The levels run side by side with thread counts fixed in the Makefile; a
 failing step does not stop the others, and the last line counts the 13 steps. From a clean checkout it
-took 267 s on the 15-core machine with a sign-off run beside it.
+took 240 s on the 15-core machine (commit `0b8565b`, run 021).
 
 `make signoff GRADE=X` rebuilds level X from a clean checkout to GDS and the hand-off views (GDS, LEF,
 Liberty for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order; revision B and ECO 2 add

@@ -38,6 +38,11 @@ module 12's gates and tie net, and routed the 13 nets whose pins changed (14 to 
      spare_12_tie_lo, net5054, net5096, net5809, eco2_sequence, eco2_tag_parity, eco2_data47
    router violations 0, wiring faults 0
 
+The stage checks each pin's net before it moves it and stops on any difference; given ECO 2's own
+database as its start (``make eco2-plan GRADE=gemv_b_eco2 ECO_BASE_DIR=build/eco2/pnr``) it stopped at the
+first move, ``eco2: spare_12_xnor/A is on 'net5054', not on 'spare_12_tie_lo'``. Its guard on the base
+layers (every cell's master, place and orientation) is the rehearsal's and found nothing to stop on.
+
 The spares lie 2.5 to 14.6 um from the cells they join (``build/eco2/pnr/eco2_change.rpt``). The picture
 ``doc/gemv_b_eco2_patch_zoom.png`` (``make metal-eco-picture GRADE=gemv_b_eco2``) shows the used spares in
 red, the rewired cells in orange and the changed nets' wires; two of them (``_0302_`` and ``_0305_``, the

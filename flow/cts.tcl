@@ -37,6 +37,98 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 # from whose mean arrival the port budgets count. Where the grade lists such
 # gates, each enable's driver moves beside its gate before repair, so that the
 # port's buffer, not a small gate halfway along, drives the wire from the pin.
+# Hold repair once put its buffer between the rst_n port and the port buffer,
+# in front of every load, since the port buffer drove the enable gate and the
+# reset tree together. Where the grade asks for it, each enable gate input that
+# a port reaches through buffers and inverters alone is cut off from the rest:
+# the port buffer drives the enable gate (or a driver of the right polarity
+# beside it) and one buffer for all other loads, and the port's net and the
+# port buffer's net are dont_touch, so repair can only add delay behind that
+# branch buffer.
+proc input_terms {inst} {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc driver_of {net} {
+  set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+  return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : "NULL"}]
+}
+
+proc isolate_port_enable {enable_gate} {
+  set block [ord::get_db_block]
+  foreach iterm [input_terms $enable_gate] {
+    set net [$iterm getNet]
+    set inversions 0
+    set port_buffer ""
+    set trace $net
+    while {$trace ne "NULL"} {
+      set driver [driver_of $trace]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set inputs [input_terms $inst]
+      if {[llength $inputs] != 1 || ![regexp {^(INV|BUF)} [[$inst getMaster] getName] kind]} {
+        break
+      }
+      set input_net [[lindex $inputs 0] getNet]
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]] > 0} {
+        set port_buffer $inst
+        set port_net $input_net
+        break
+      }
+      if {$kind eq "INV"} {
+        incr inversions
+      }
+      set trace $input_net
+    }
+    if {$port_buffer eq ""} {
+      continue
+    }
+    set buffer_net [[lindex [lmap term [$port_buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+    set name [[lindex [$port_net getBTerms] 0] getName]
+    lassign [$enable_gate getLocation] x y
+
+    # ENABLE DRIVER
+    set enable_load $iterm
+    if {$net ne $buffer_net} {
+      set master_name [expr {$inversions % 2 ? "INVx3_ASAP7_75t_L" : "BUFx3_ASAP7_75t_L"}]
+      set private [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_enable]
+      set private_net [odb::dbNet_create $block ${name}_enable_net]
+      [$private findITerm A] connect $buffer_net
+      [$private findITerm Y] connect $private_net
+      $iterm disconnect
+      $iterm connect $private_net
+      $private setLocation [expr {$x - [[$private getMaster] getWidth]}] $y
+      $private setPlacementStatus PLACED
+      $private setDoNotTouch 1
+      $private_net setDoNotTouch 1
+      set enable_load [$private findITerm A]
+    }
+
+    # BRANCH FOR THE OTHER LOADS
+    set others [lmap term [$buffer_net getITerms] \
+      {expr {[$term isInputSignal] && $term ne $enable_load ? $term : [continue]}}]
+    if {[llength $others] > 0} {
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_branch]
+      set branch_net [odb::dbNet_create $block ${name}_branch_net]
+      foreach term $others {
+        $term disconnect
+        $term connect $branch_net
+      }
+      [$branch findITerm A] connect $buffer_net
+      [$branch findITerm Y] connect $branch_net
+      lassign [$port_buffer getLocation] bx by
+      $branch setLocation [expr {$bx + [[$port_buffer getMaster] getWidth]}] $by
+      $branch setPlacementStatus PLACED
+    }
+    $port_net setDoNotTouch 1
+    $buffer_net setDoNotTouch 1
+    puts "cts: $name reaches [$enable_gate getName]/[[$iterm getMTerm] getName] through [$port_buffer getName]\
+      ([expr {$net eq $buffer_net ? "directly" : "through ${name}_enable"}]), [llength $others] other loads behind ${name}_branch"
+  }
+}
+
 if {[info exists enables_beside_gates]} {
   set block [ord::get_db_block]
   foreach gate_name $enables_beside_gates {
@@ -52,6 +144,9 @@ if {[info exists enables_beside_gates]} {
     lassign [$gate getLocation] x y
     [lindex $drivers 0] setLocation [expr {$x - [[[lindex $drivers 0] getMaster] getWidth]}] $y
     puts "cts: [[lindex $drivers 0] getName] moved beside $gate_name"
+    if {[info exists isolate_port_enables] && $isolate_port_enables} {
+      isolate_port_enable [lindex $drivers 0]
+    }
   }
 }
 

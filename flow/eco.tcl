@@ -21,7 +21,8 @@ set before [stage_slack_lines routed]
 set setup_wns [worst_slack -max -scene SS]
 set hold_wns  [worst_slack -min]
 
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
+if {$setup_wns >= 0 && $hold_wns >= $hold_floor} {
   # The routed design meets setup and hold at both corners and stands as it is.
   copy_stage 7_route 8_eco
   write_stage_reports 8_eco [concat $before [list "no ECO: setup and hold are met in both modes at SS and FF"]]

@@ -259,7 +259,103 @@ set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] \
   -region bottom:[expr {$hub_x - 30}]-[expr {$hub_x + 30}]
 
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
-if {[info exists pin_place_file]} {
+if {[info exists pin_order_file]} {
+  # A derivative in a smaller outline keeps the released pins' layers and their
+  # order along each edge. South pins keep their x, as the hub column does. East
+  # pins move with mid-height, by a multiple of both layers' track pitches. West
+  # pins are spread over the band between the bank rows in the released order,
+  # each on a track of its layer and at least two tracks from the last pin of
+  # that layer.
+  source $flow_dir/$pin_order_file
+  set tech [[ord::get_db] getTech]
+  lassign $released_die released_width released_height
+  set released_right [expr {round($released_width * $dbu)}]
+  set die_right      [expr {round($die_width * $dbu)}]
+  set east_shift     [expr {round([snap [expr {($die_height - $released_height) / 2}] 0.192] * $dbu)}]
+  set west {}
+  set places {}
+  foreach place $pin_places {
+    lassign $place name layer_name x0 y0 x1 y1 status
+    if {$x0 == 0} {
+      lappend west $place
+    } elseif {$y0 == 0} {
+      lappend places $place
+    } elseif {$x1 == $released_right} {
+      lappend places [list $name $layer_name [expr {$x0 - $released_right + $die_right}] [expr {$y0 + $east_shift}] \
+        [expr {$x1 - $released_right + $die_right}] [expr {$y1 + $east_shift}] $status]
+    } else {
+      error "$pin_order_file: pin $name is on no west, east or south edge"
+    }
+  }
+
+  set west [lsort -real -command {apply {{a b} {expr {[lindex $a 3] + [lindex $a 5] - [lindex $b 3] - [lindex $b 5]}}}} $west]
+  set released_low  [expr {([lindex $west 0 3] + [lindex $west 0 5]) / 2.0}]
+  set released_high [expr {([lindex $west end 3] + [lindex $west end 5]) / 2.0}]
+  set band_low  [expr {($band_bottom + 1) * $dbu}]
+  set band_high [expr {($band_top - 1) * $dbu}]
+
+  # Each pin goes to the first track of its layer at or above its scaled place,
+  # two tracks above the last pin of its layer and above the last pin of any
+  # layer. The largest scale whose last pin stays in the band is kept.
+  proc pack_west {west scale low high released_low} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set last [dict create]
+    set previous -1
+    set packed {}
+    foreach place $west {
+      lassign $place name layer_name x0 y0 x1 y1 status
+      set tracks [[$block findTrackGrid [$tech findLayer $layer_name]] getGridY]
+      set first [lindex $tracks 0]
+      set pitch [expr {[lindex $tracks 1] - $first}]
+      set target [expr {max($low + (($y0 + $y1) / 2.0 - $released_low) * $scale, $previous + 1)}]
+      if {[dict exists $last $layer_name]} {
+        set target [expr {max($target, [dict get $last $layer_name] + 2 * $pitch)}]
+      }
+      set centre [expr {$first + int(ceil(($target - $first) / double($pitch))) * $pitch}]
+      if {$centre > $high} {
+        return {}
+      }
+      dict set last $layer_name $centre
+      set previous $centre
+      set half [expr {($y1 - $y0) / 2}]
+      lappend packed [list $name $layer_name $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}] $status]
+    }
+    return $packed
+  }
+
+  set fits 0.0
+  set fails [expr {($band_high - $band_low) / ($released_high - $released_low)}]
+  if {[pack_west $west 0.0 $band_low $band_high $released_low] eq ""} {
+    error "the [llength $west] west pins do not fit between the bank rows"
+  }
+  for {set step 0} {$step < 30} {incr step} {
+    set scale [expr {($fits + $fails) / 2}]
+    if {[pack_west $west $scale $band_low $band_high $released_low] eq ""} {
+      set fails $scale
+    } else {
+      set fits $scale
+    }
+  }
+  set packed [pack_west $west $fits $band_low $band_high $released_low]
+  set places [concat $places $packed]
+  puts [format "pins: %d west pins from %.3f to %.3f um (released spacing times %.3f)" [llength $packed] \
+    [expr {[lindex $packed 0 3] / double($dbu)}] [expr {[lindex $packed end 5] / double($dbu)}] $fits]
+
+  foreach place $places {
+    lassign $place name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pin_order_file is not a port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+  }
+  if {[llength $places] != [llength [$block getBTerms]]} {
+    error "$pin_order_file places [llength $places] of [llength [$block getBTerms]] ports"
+  }
+} elseif {[info exists pin_place_file]} {
   # A grade of the released macro takes its pin shapes as they are, so that the
   # two abstracts have the same pins.
   source $flow_dir/$pin_place_file
@@ -286,10 +382,10 @@ if {[info exists pin_place_file]} {
 
 # RECORD
 set record [open $pnr_dir/1_floorplan.json w]
-puts $record [format {{"cell_area_um2": %.2f, "macro_area_um2": %.2f, "flops": %d, "core_width_um": %.3f, "core_height_um": %.3f, "die_width_um": %.3f, "die_height_um": %.3f, "utilization": %.4f, "band_bottom_um": %.3f, "band_top_um": %.3f, "hub_x_um": %.3f, "hub_left_um": %.3f, "hub_right_um": %.3f, "lanes_left_um": %.3f, "lanes_right_um": %.3f}} \
+puts $record [format {{"cell_area_um2": %.2f, "macro_area_um2": %.2f, "flops": %d, "core_width_um": %.3f, "core_height_um": %.3f, "die_width_um": %.3f, "die_height_um": %.3f, "utilization": %.4f, "band_bottom_um": %.3f, "band_top_um": %.3f, "hub_x_um": %.3f, "hub_left_um": %.3f, "hub_right_um": %.3f, "lanes_left_um": %.3f, "lanes_right_um": %.3f, "die_area_um2": %.2f}} \
   $cell_area $macro_area $flop_count $core_width $core_height $die_width $die_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $band_bottom $band_top $hub_x \
-  $hub_left $hub_right $lanes_left $lanes_right]
+  $hub_left $hub_right $lanes_left $lanes_right [expr {$die_width * $die_height}]]
 close $record
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, cells %.1f um2 (%d flops), macros %.1f um2" \
   $core_width $core_height $die_width $die_height $cell_area $flop_count $macro_area]

@@ -1,4 +1,4 @@
-include = ["signoff/gemv.limits.toml", "signoff/gemv_common.toml"]
+include = ["signoff/gemv.limits.toml", "signoff/gemv_common.toml", "signoff/gemv_outline.toml"]
 design = "design.json"
 
 [files]

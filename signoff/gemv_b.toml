@@ -1,6 +1,6 @@
 # Revision B of gemv: the released 1.12 GHz macro's specification, with ECO 1's
 # function built afresh into the released outline and pins, and spare cells.
-include = ["signoff/gemv_b.limits.toml", "signoff/gemv_common.toml"]
+include = ["signoff/gemv_b.limits.toml", "signoff/gemv_common.toml", "signoff/gemv_outline.toml"]
 design = "design_b.json"
 
 # The final netlist is compared with the patched RTL's synthesis (equiv) and

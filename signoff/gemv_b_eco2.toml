@@ -2,7 +2,7 @@
 # bit, made in metal alone on revision B's routed layout with its spare cells
 # (make signoff GRADE=gemv_b_eco2). The same specification as the released
 # 1.12 GHz grade; the frozen table holds the base layers to revision B's.
-include = ["signoff/gemv_b_eco2.limits.toml", "signoff/gemv_common.toml"]
+include = ["signoff/gemv_b_eco2.limits.toml", "signoff/gemv_common.toml", "signoff/gemv_outline.toml"]
 design = "design_b_eco2.json"
 
 # The final netlist is compared with the synthesis of the RTL with ECO 1's and

@@ -1,5 +1,5 @@
 # ECO 1 of gemv: even parity on r_data[46], made on the released 1.12 GHz layout.
-include = ["signoff/gemv_eco1.limits.toml", "signoff/gemv_common.toml"]
+include = ["signoff/gemv_eco1.limits.toml", "signoff/gemv_common.toml", "signoff/gemv_outline.toml"]
 design = "design_eco1.json"
 
 # The ECO's netlist is compared with the patched RTL's synthesis (equiv) and

@@ -1,4 +1,4 @@
-include = ["signoff/gemv_fast.limits.toml", "signoff/gemv_common.toml"]
+include = ["signoff/gemv_fast.limits.toml", "signoff/gemv_common.toml", "signoff/gemv_outline.toml"]
 design = "design_fast.json"
 
 [files]

@@ -900,3 +900,197 @@ and tie net after the edit. No cell is added, removed, moved or resized, so the 
 and the scan chains are revision B's. The frozen table of ``signoff/gemv_b_eco2.toml`` holds them to
 revision B's ``final.def``, and the hand-off names the mask layers whose shapes differ from revision B's
 GDS.
+
+Compact derivative
+------------------
+
+``gemv_compact`` is the product's function in a smaller die for a new top level. It builds the RTL with
+ECO 1's and ECO 2's patches (not made in metal) and revision B's spare modules, laid out afresh in a 1.3:1
+outline whose die is at most 18,440 um2, 80% of the released 23,051 um2. The rest of the specification is
+the released grade's: 893 ps at SS with 5% OCV, hold at SS and FF in both modes, the port budgets and pin
+sides, signals on M1 to M7, SLVT at most 25%, static IR drop at most 3% per rail, idle power, 12 cycles a
+row, full scan and the reset rules. ``make layout GRADE=gemv_compact`` builds it under ``build/compact``
+with the same stage scripts and reads ``flow/settings_compact.tcl`` after the shared settings.
+
+The figures below come from trial layouts of the derivative taken to global route (runs 022a and 022b),
+and from revision B (run 016) for comparison.
+
+Outline
+~~~~~~~
+
+The patched synthesis gives 6,965.6 um2 of cells with the scan flops counted (9,238 flops), and the macros
+take 3,043.0 um2. The spare modules add 74 x 1.78 = 132 um2 after global placement.
+
+We keep the released core's 1.3:1 aspect and its 2.16 um margin, so the die is (1.3h + 4.32)(h + 4.32) for a
+core height h, and the bound gives h at most 115.1 um. On the grid of 0.270 um rows and 0.054 um sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Compact
+     - Released
+   * - Core (um)
+     - 149.526 x 115.020 (426 rows, 2,769 sites)
+     - 168.156 x 129.330
+   * - Core area
+     - 17,198.5 um2
+     - 21,747.6 um2
+   * - Die (um)
+     - 153.846 x 119.340
+     - 172.476 x 133.650
+   * - Die area
+     - 18,360.0 um2 (79.65%)
+     - 23,051.1 um2
+   * - Starting utilization
+     - 58.2% ((6,965.6 + 3,043.0) / 17,198.5)
+     - 46.0%
+   * - Routed utilization expected
+     - about 66%
+     - 52.0% (revision B)
+
+One more row gives a die of 18,440.3 um2, over the bound. The starting utilization is the floorplan
+record's (``1_floorplan.json``), as for the released 46.0%. Revision B's routed standard cells take 8,264
+um2 with the spares, so the routed core should hold about (8,260 + 3,043) / 17,198 = 66%. The trial at
+global route measured 65.4% (8,199.5 um2 of cells). The outline is fixed here and kept from the first full
+layout on.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The die loses 19 um of width and 14 um of height, and we take both from places that the released layout
+left thin:
+
+* The banks keep their released arrangement, flush with the north and south edges in mirrored pairs
+  facing channels of 14.04 um. The channels hold about 300 um2 of bank registers and the SRAM hold
+  buffers in 4 x 10 x 42 = 1,690 um2, so they are not dense, but the architecture's 14 um stands. The bank
+  column stays 61.52 um wide and the hub starts at 63.68 um, as released.
+* The band between the bank rows is 115.02 - 2 x 42 - 2 x 2 = 27.02 um high (released 41.33 um), so the
+  ingress and the dispatcher (1,118 um2) fill 1,662 um2 at 67%, against 44% released.
+* The hub takes its width from its cells (the three slice registers, the activation select and the
+  arbiters, 3,028 um2) at 0.64 of the core height, 41.13 um (63.68 to 104.81 um). Released it was 42.54 um
+  at 0.55.
+* The ROB macro stays at mid-height on the east edge with its pins facing west. Its region held 1,434 um2
+  for 202 um2 of reorder logic released (16.2 um east gap and 8 um margin). In trial 022a that region
+  pushed the lanes into the north-east and south-east corners. The loop's wire at placement grew from 86.8
+  to 107.2 um, and the loop missed by 25.3 ps at global route. The derivative gives the output skid
+  buffer 9.72 um east of the macro and the region a 3 um margin (660 um2).
+* The lanes take the rest east of the hub, about 45 um by 115 um around the reorder region.
+
+The crossbar (32 bits from each bank's read register in the channels to every lane) and the slice
+registers' word select (32 bits a lane from 3,072 flops) cross the hub on M4 to M7. Neither is timed in
+the loop. The estimates at placement (SS, ideal clocks, ``scripts/loop_paths.tcl``, wire as the
+Manhattan length from pin to pin along the worst path) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Revision B, placed
+     - Trial 022a
+     - Trial 022b
+   * - Arbitration loop (request, arbiter, grant, next request)
+     - +113.6 ps, 86.8 um
+     - +184.8 ps, 107.2 um
+     - +169.3 ps, 87.3 um
+   * - Grant to bank address register
+     - +120.9 ps, 113.6 um
+     - +149.6 ps, 130.5 um
+     - +140.9 ps, 110.2 um
+   * - Address register to SRAM
+     - +668.2 ps, 11.4 um
+     - +688.0 ps, 12.6 um
+     - +685.2 ps, 12.2 um
+   * - SRAM to read register
+     - +593.3 ps, 30.2 um
+     - +593.2 ps, 30.6 um
+     - +593.9 ps, 33.8 um
+   * - Crossbar to operand register
+     - +270.2 ps, 256.6 um
+     - +257.7 ps, 221.8 um
+     - +322.6 ps, 212.7 um
+
+Slack at placement with ideal clocks overstates what the tree and the wires leave, so the wire is the
+figure to compare. The loop and the grant-to-address path keep revision B's wire lengths in trial 022b,
+and the crossbar is 44 um shorter. In 022b at global route the worst path of the layout is the loop into
+a bank arbiter's clock gate at -0.7 ps before routing, which took back 12 ps in revision B.
+
+Pins
+~~~~
+
+Every pin keeps its released layer and its place in the released order along its edge, which sign-off's
+``frozen`` table (``pin_order`` and ``ports`` against the released ``final.def``) holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Edge
+     - Pins
+     - Places
+   * - West
+     - 132 (84 M4, 48 M6)
+     - Between the bank rows, 47.17 to 72.17 um (released 48.59 to 85.60 um). Each pin goes to the first
+       track of its layer at or above its released place scaled into the band, at least two tracks from
+       the last pin of its layer (0.096 um on M4, 0.128 um on M6). The largest scale that fits is 0.673.
+   * - East
+     - 66 (41 M4, 25 M6)
+     - Released pitch and order, moved down 7.104 um with mid-height (37 x 0.192 um, a multiple of both
+       layers' track pitches), 44.4 to 54.2 um.
+   * - South
+     - 19 (14 M5, 5 M7)
+     - Released x, 54.97 to 114.90 um. ``clk`` stays at 84.96 um, inside the hub column.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers and pitches: M1 and M2 rails, M5 straps over the macros' pins, M6 and M7 pairs at
+8.1 um, M8 and M9 pairs at 16.2 um, and the power pins on M9. The derivative draws about the same power
+(56.9 mW in revision B, 10.4 mW of it allowed for the SRAMs in the IR analysis) from 80% of the area, so
+the current density rises by 23,051 / 18,360 = 1.26 times. At the same pitch each strap carries the current
+of the same area, and the drop scales with the density. Revision B dropped 0.89% (VDD) and 0.87% (VSS),
+so we expect about 1.1% for each rail, against 3%. The sign-off run measures it.
+
+Clock tree and reset
+~~~~~~~~~~~~~~~~~~~~
+
+The clock plan is the released one. The core gate stands right after the root buffer at the centre of the
+sinks, the unit gates hang below it, and the tree builder balances the lanes' branches against the banks'.
+In trial 022b at global route the registers' mean arrival at SS is 298.0 ps (revision B 316.2 ps). The
+lanes' means lie 290.2 to 298.3 ps and the banks' 294.6 to 304.0 ps, and the 353 port registers lie within
+16.8 ps of the mean, against 44.65 ps allowed.
+
+Two weak points of revision B are fixed at their cause:
+
+* ``rst_n`` into the core gate. In trial 022a this path missed by 13.7 ps at global route. Hold repair had
+  put a 22 ps buffer between the ``rst_n`` port and its port buffer, in front of every load, because the
+  port buffer drove the core gate's enable gate and the reset tree together and the reset tree's
+  registers needed hold. In revision B repair also shared an inverter of the reset tree with the enable.
+  The clock tree stage now cuts the enable off from the rest before any repair: the port buffer drives
+  the enable gate and one buffer for all other loads, and the port's net and the port buffer's net are
+  ``dont_touch``. Repair can only add delay behind that branch buffer. In trial 022b the path is no longer
+  among the five worst at global route.
+* The worst hold path, a direct scan hop out of a spare flop (+10.0 ps at FF in sign-off). Hold is
+  repaired to a 15 ps margin before routing, and routing took about 5 ps back on such hops, while the
+  routed round repaired only failing paths. The derivative's routed round repairs every path under 15 ps
+  again.
+
+Spare modules
+~~~~~~~~~~~~~
+
+Each module is revision B's (a tie cell, a scan flop and 11 gates, 13 cells), placed after global placement
+by the same cover: every bin with logic lies within 17.2 um of a module's centre, which keeps each logic
+cell within 19.7 um of every cell of a module once legalized. The smaller area takes 66 modules for the
+cover in trial 022b (revision B 80), and 8 more go where the logic is densest, as in revision B. The 74
+modules are 962 cells, about 1.9% of the standard cells (revision B 2.2%).
+
+Congestion
+~~~~~~~~~~
+
+Global route in trial 022b found 9 gcell edges over their adjusted capacity, all in the hub (x 78 to 95
+um, y 23 to 91 um), and no overflow. The hub is where the slice registers' select, the crossbar and the
+arbiters' wires meet, at the highest cell density of the die. The placement holds the hub at 0.64 in its
+region, the placement density is 0.70 (released 0.62), and the global router keeps the released share of
+tracks back on each layer (M2 0.30, M3 0.20, M4 to M7 0.10).

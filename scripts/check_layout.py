@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -100,11 +101,20 @@ class Checker:
             self.faults.append(f"{name}: {detail}")
 
 
-def check_settings(check, settings, record):
-    check.expect(abs(float(settings["core_utilization"]) - 0.46) < 1e-6, "utilisation setting",
-                 f"core_utilization is {settings['core_utilization']}, target 0.46")
-    check.expect(abs(record["utilization"] - 0.46) <= 0.01, "utilisation at floorplan",
-                 f"{record['utilization']:.3f} against 0.46")
+def check_settings(check, settings, record, die):
+    if "die_area_max" in settings:
+        # A derivative's outline is bound by its die area, and its start is what that core gives.
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        check.expect(area <= float(settings["die_area_max"]), "die area",
+                     f"{area:.1f} um2, at most {settings['die_area_max']}")
+        planned = float(settings["core_utilization"])
+        check.expect(abs(record["utilization"] - planned) <= 0.01, "utilisation at floorplan",
+                     f"{record['utilization']:.3f} against the planned {planned:.3f}")
+    else:
+        check.expect(abs(float(settings["core_utilization"]) - 0.46) < 1e-6, "utilisation setting",
+                     f"core_utilization is {settings['core_utilization']}, target 0.46")
+        check.expect(abs(record["utilization"] - 0.46) <= 0.01, "utilisation at floorplan",
+                     f"{record['utilization']:.3f} against 0.46")
     aspect = record["core_width_um"] / record["core_height_um"]
     check.expect(abs(aspect - 1.3) <= 0.01, "outline", f"core aspect {aspect:.3f}, target 1.3")
     frozen = (float(settings["core_width_frozen"]), float(settings["core_height_frozen"]))
@@ -225,6 +235,47 @@ def check_pins(check, design, settings, record, core):
     check.expect(not misplaced, "pin sides", "; ".join(misplaced[:5]))
 
 
+def edge_of(x, y, width):
+    if x <= 0.5:
+        return "west"
+    if y <= 0.5:
+        return "south"
+    if x >= width - 0.5:
+        return "east"
+    return "other"
+
+
+def released_order(path):
+    places = []
+    for line in open(path):
+        match = re.match(r"\s*\{\{(\S+)\} (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+) \w+\}", line)
+        if match:
+            x0, y0, x1, y1 = (int(v) / 1000.0 for v in match.group(3, 4, 5, 6))
+            places.append((match.group(1), match.group(2), (x0 + x1) / 2, (y0 + y1) / 2))
+    width = max(x for _, _, x, _ in places) + 0.05
+    return order_by_edge([(name + ":" + layer, x, y) for name, layer, x, y in places], width)
+
+
+def order_by_edge(places, width):
+    edges = {}
+    for name, x, y in places:
+        edge = edge_of(x, y, width)
+        edges.setdefault(edge, []).append((x if edge == "south" else y, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pin_order(check, design, released):
+    width = design["die"][2]
+    built = order_by_edge([(port + ":" + layer, location[0], location[1]) for port, (layer, location) in design["pins"].items()
+                           if location is not None and layer != "M9"], width)
+    for edge, names in sorted(released.items()):
+        pins = built.get(edge, [])
+        first = next((i for i, (a, b) in enumerate(zip(pins, names)) if a != b), min(len(pins), len(names)))
+        check.expect(pins == names, f"pin order {edge}",
+                     f"{len(pins)} pins against {len(names)} released, in released order and layers up to place {first}"
+                     + (f" ({pins[first]} where {names[first]} was)" if first < min(len(pins), len(names)) else ""))
+
+
 def check_chains(check, design, resets, chain_count):
     components = design["components"]
     scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
@@ -305,13 +356,15 @@ def check_chains(check, design, resets, chain_count):
     check.expect(not missing, "every scan flop on a chain", f"{len(missing)} off any chain, e.g. {sorted(missing)[:3]}")
 
 
-def run_checks(design, settings, record, sizes, resets):
+def run_checks(design, settings, record, sizes, resets, released=None):
     check = Checker()
     margin = float(settings["core_margin"])
     core = (margin, margin, design["die"][2] - margin, design["die"][3] - margin)
-    check_settings(check, settings, record)
+    check_settings(check, settings, record, design["die"])
     check_macros(check, design, settings, sizes, core)
     check_pins(check, design, settings, record, core)
+    if released is not None:
+        check_pin_order(check, design, released)
     check_chains(check, design, resets, int(settings["scan_chains"]))
     return check
 
@@ -319,16 +372,21 @@ def run_checks(design, settings, record, sizes, resets):
 def main():
     parser = argparse.ArgumentParser(description="placed DEF and flow settings against the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="shared settings, then the grade's")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--resets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--self-test", action="store_true",
-                        help="move one west pin to the east edge, then widen the core, and expect the check to fail on each")
+                        help="move one west pin to the east edge, then widen the core (for a derivative also take the next 1.3:1 die, swap two west pins and move one to another layer), and expect the check to fail on each")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
+    released = None
+    if "pin_order_file" in settings:
+        released = released_order(os.path.join(os.path.dirname(args.settings[-1]), settings["pin_order_file"]))
     record = json.load(open(args.floorplan))
     sizes = read_lef_sizes(args.lef)
     resets = {line.strip() for line in open(args.resets) if line.strip()}
@@ -337,7 +395,7 @@ def main():
         port = sorted(p for p in design["pins"] if p.startswith("w_data"))[0]
         layer, (x, y) = design["pins"][port]
         design["pins"][port] = (layer, (design["die"][2], y))
-        check = run_checks(design, settings, record, sizes, resets)
+        check = run_checks(design, settings, record, sizes, resets, released)
         if not any(fault.startswith("pin sides") for fault in check.faults):
             print(f"self-test: {port} moved to the east edge was not caught")
             return 1
@@ -348,16 +406,50 @@ def main():
         # one site wider than the frozen outline
         design = read_def(args.def_file)
         wider = dict(record, core_width_um=record["core_width_um"] + 0.054)
-        check = run_checks(design, settings, wider, sizes, resets)
+        check = run_checks(design, settings, wider, sizes, resets, released)
         if not any(fault.startswith("frozen outline") for fault in check.faults):
             print("self-test: a core one site wider than the frozen outline was not caught")
             return 1
         print("self-test: a core one site wider than the frozen outline is caught:")
         for fault in check.faults:
             print(f"  FAIL {fault}")
+
+        if "die_area_max" in settings:
+            # the next 1.3:1 core (one row, six sites) over the derivative's, and two west pins swapped
+            design = read_def(args.def_file)
+            design["die"][2] += 0.324
+            design["die"][3] += 0.270
+            check = run_checks(design, settings, record, sizes, resets, released)
+            if not any(fault.startswith("die area") for fault in check.faults):
+                print("self-test: the next 1.3:1 die over the derivative's was not caught")
+                return 1
+            print("self-test: the next 1.3:1 die over the derivative's is caught:")
+            for fault in check.faults:
+                print(f"  FAIL {fault}")
+            design = read_def(args.def_file)
+            west = [entry.split(":")[0] for entry in released["west"]]
+            first, second = design["pins"][west[0]], design["pins"][west[1]]
+            design["pins"][west[0]], design["pins"][west[1]] = second, first
+            check = run_checks(design, settings, record, sizes, resets, released)
+            if not any(fault.startswith("pin order west") for fault in check.faults):
+                print(f"self-test: {west[0]} and {west[1]} swapped were not caught")
+                return 1
+            print(f"self-test: {west[0]} and {west[1]} swapped are caught:")
+            for fault in check.faults:
+                print(f"  FAIL {fault}")
+            design = read_def(args.def_file)
+            moved = next(port for port in west if design["pins"][port][0] == "M6")
+            design["pins"][moved] = ("M4", design["pins"][moved][1])
+            check = run_checks(design, settings, record, sizes, resets, released)
+            if not any(fault.startswith("pin order west") for fault in check.faults):
+                print(f"self-test: {moved} moved from M6 to M4 was not caught")
+                return 1
+            print(f"self-test: {moved} moved from M6 to M4 is caught:")
+            for fault in check.faults:
+                print(f"  FAIL {fault}")
         return 0
 
-    check = run_checks(design, settings, record, sizes, resets)
+    check = run_checks(design, settings, record, sizes, resets, released)
     for fault in check.faults:
         print(f"FAIL {fault}")
     print(f"layout check: {len(check.passed)} passed, {len(check.faults)} failed ({args.def_file})")

@@ -1,7 +1,8 @@
 # ARBITRATION LOOP AND READ PIPELINE
 # Worst setup path at SS of the one-cycle loop (lane request, bank arbiter,
-# grant, next request) and of each stage of the read pipeline from the grant to
-# the lane's operand register, with the Manhattan length of its wires. A routed
+# grant, next request), of each stage of the read pipeline from the grant to
+# the lane's operand register, and of the activation word select from the
+# slice registers, with the Manhattan length of its wires. A routed
 # DEF is timed with its SPEF and the built tree, a placed one with placement
 # estimates and ideal clocks.
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -53,6 +54,8 @@ set addresses [cells_matching {^gen_bank\[\d+\]\.u_bank\.access_address}]
 set srams     [cells_matching {^gen_bank\[\d+\]\.u_bank\.u_sram}]
 set reads     [cells_matching {^gen_bank\[\d+\]\.u_bank\.read_data}]
 set operands  [cells_matching {^gen_lane\[\d+\]\.u_lane\.operand_weight}]
+set words     [cells_matching {^gen_lane\[\d+\]\.u_lane\.stage_word}]
+set selects   [cells_matching {^u_slice\.lane_act}]
 
 # LENGTH
 # Driver to load, pin to pin, along the path.
@@ -130,3 +133,4 @@ report_worst "grant to address register" -from $requests -to [data_inputs $addre
 report_worst "address register to SRAM" -from $addresses -to $srams
 report_worst "SRAM to read register" -from $srams -to [data_inputs $reads]
 report_worst "crossbar to operand register" -from $reads -to [data_inputs $operands]
+report_worst "word index to activation select" -from $words -to [data_inputs $selects]

@@ -8,8 +8,9 @@ gate-level simulation and the scan shift simulation found in the design, and row
 the change to three slice registers. Rows 37 to 41 come from a review of the plan as changed for the
 1.2 GHz grade, rows 42 to 56 from a review of the specification change and plan of ECO 1 (parity on
 ``r_data[46]``), rows 57 to 77 from a review of the plan of revision B (spare cells and the reset path
-into the core gate), and rows 78 to 91 from a review of the plan of ECO 2 (the sequence bit on
-``r_data[47]``, in metal alone on revision B) in its first version. Each fix
+into the core gate), rows 78 to 91 from a review of the plan of ECO 2 (the sequence bit on
+``r_data[47]``, in metal alone on revision B) in its first version, and rows 92 to 98 from a review of the
+plan of the compact derivative (``gemv_compact``). Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -572,3 +573,56 @@ with ``+seed=N``.
      - minor
      - The scan shift simulation and the four-state reset run are in ``make signoff-checks GRADE=gemv_b_eco2``; the chains are revision B's.
      - run 020
+   * - 92
+     - The requirements' 46% starting utilization cannot hold in the derivative: its cells and macros
+       (10,008.6 um2) at 46% need a die of about 23,062 um2 against the 18,440 um2 bound, and the plan did
+       not say that the start departs from it.
+     - major
+     - The plan states that the derivative's specification bounds the die, which leaves a start of at least
+       58.2%, and the layout check holds the start to the planned 58.2%. The README lists the starting
+       utilization of the derivative as 58.2% beside the 46% target, as not met by the outline's cause.
+     - ``check-layout`` (utilisation at floorplan, die area), README targets table
+   * - 93
+     - Pin layers were held by no check: sign-off's ``pin_order`` compares edge and order, and the layout
+       check compared names only, so a west pin moved from M6 to M4 would pass.
+     - minor
+     - The layout check compares each edge's pins with the released list by name and layer, in order. Its
+       self-test moves one west pin from M6 to M4 and swaps two west pins, and both fail.
+     - ``check-layout`` and its self-test
+   * - 94
+     - The hub and the band stand at the placer's density target with no headroom: the hub holds 0.705 of its
+       placeable area at global placement and the band 0.692, and the plan left out the global router's own
+       figure (17.9% of the die above what detailed routing can fill).
+     - minor
+     - No change of the outline, which the bound fixes. The plan gives the router's figure and the detailed
+       route's course (29,728 violations in the first pass, 0 at the end), and each run record gives both.
+     - run 023 (global route, detailed route)
+   * - 95
+     - ``rst_n`` reaches the core gate's enable through one gate, so a port path with a 446.5 ps budget ends
+       at the earliest clock of the tree, and the plan's fix keeps hold repair off it but gives no slack.
+     - minor
+     - The path is the released RTL's (the gate wrapper's ``core_enable | ~rst_n``), which the derivative
+       carries unchanged. The plan gives its routed slack from the sign-off run; the one-cycle reset while
+       idle stays in the bench.
+     - run 023 (slack), bench ``reset``
+   * - 96
+     - The architecture registers SRAM data in the hub, but the bank units and their read registers stand in
+       the channel regions, so the crossbar cycle carries 212.7 um of wire.
+     - minor
+     - As in the released floorplan. The crossbar cycle has the most room of the read pipeline (+321 ps at
+       placement), and the plan says where the register stands.
+     - ``scripts/loop_paths.tcl`` (crossbar row), run 023
+   * - 97
+     - The slice register's word select, four of the five worst paths at global route in trial 022b, was
+       missing from the plan's path table.
+     - minor
+     - ``scripts/loop_paths.tcl`` reports the word index into the activation select register, and the plan's
+       table gives it at placement and after routing.
+     - ``scripts/loop_paths.tcl``, run 023
+   * - 98
+     - Figures that did not follow from the settings: the reorder region is 717 um2 (not 660), the core
+       height bound 115.28 um (not 115.1), the channels 1,687 um2, and the clock report's port groups hold
+       328 registers.
+     - minor
+     - Corrected in the plan.
+     - plan

@@ -912,8 +912,8 @@ sides, signals on M1 to M7, SLVT at most 25%, static IR drop at most 3% per rail
 row, full scan and the reset rules. ``make layout GRADE=gemv_compact`` builds it under ``build/compact``
 with the same stage scripts and reads ``flow/settings_compact.tcl`` after the shared settings.
 
-The figures below come from trial layouts of the derivative taken to global route (runs 022a and 022b),
-and from revision B (run 016) for comparison.
+The figures below come from trial layouts of the derivative taken to global route (runs 022a and 022b), from
+its first full layout (run 023), and from revision B (run 016) for comparison.
 
 Outline
 ~~~~~~~
@@ -922,7 +922,7 @@ The patched synthesis gives 6,965.6 um2 of cells with the scan flops counted (9,
 take 3,043.0 um2. The spare modules add 74 x 1.78 = 132 um2 after global placement.
 
 We keep the released core's 1.3:1 aspect and its 2.16 um margin, so the die is (1.3h + 4.32)(h + 4.32) for a
-core height h, and the bound gives h at most 115.1 um. On the grid of 0.270 um rows and 0.054 um sites:
+core height h, and the bound gives h at most 115.28 um. On the grid of 0.270 um rows and 0.054 um sites:
 
 .. list-table::
    :header-rows: 1
@@ -950,8 +950,11 @@ core height h, and the bound gives h at most 115.1 um. On the grid of 0.270 um r
      - about 66%
      - 52.0% (revision B)
 
-One more row gives a die of 18,440.3 um2, over the bound. The starting utilization is the floorplan
-record's (``1_floorplan.json``), as for the released 46.0%. Revision B's routed standard cells take 8,264
+One more row (and six sites) gives a die of 18,440.3 um2, over the bound. The starting utilization is the
+floorplan record's (``1_floorplan.json``), as for the released 46.0%. The requirements' 46% start belongs to
+the released outline: at 46% the same cells and macros need a core of 21,758 um2 and a die of about 23,062
+um2, so within the derivative's bound the start can be no lower than 58.2%. The derivative's specification
+fixes the die, and the layout check holds the start to the 58.2% planned here. Revision B's routed standard cells take 8,264
 um2 with the spares, so the routed core should hold about (8,260 + 3,043) / 17,198 = 66%. The trial at
 global route measured 65.4% (8,199.5 um2 of cells). The outline is fixed here and kept from the first full
 layout on.
@@ -963,8 +966,10 @@ The die loses 19 um of width and 14 um of height, and we take both from places t
 left thin:
 
 * The banks keep their released arrangement, flush with the north and south edges in mirrored pairs
-  facing channels of 14.04 um. The channels hold about 300 um2 of bank registers and the SRAM hold
-  buffers in 4 x 10 x 42 = 1,690 um2, so they are not dense, but the architecture's 14 um stands. The bank
+  facing channels of 14.04 um. The channels hold about 300 um2 of bank registers, among them the read
+  registers, and the SRAM hold buffers in 4 x 10.04 x 42 = 1,687 um2, so they are not dense, but the
+  architecture's 14 um stands. The read registers stay in the bank units' channel regions, as in the released
+  floorplan, so the crossbar cycle carries the longest wire of the read pipeline. The bank
   column stays 61.52 um wide and the hub starts at 63.68 um, as released.
 * The band between the bank rows is 115.02 - 2 x 42 - 2 x 2 = 27.02 um high (released 41.33 um), so the
   ingress and the dispatcher (1,118 um2) fill 1,662 um2 at 67%, against 44% released.
@@ -975,47 +980,61 @@ left thin:
   for 202 um2 of reorder logic released (16.2 um east gap and 8 um margin). In trial 022a that region
   pushed the lanes into the north-east and south-east corners. The loop's wire at placement grew from 86.8
   to 107.2 um, and the loop missed by 25.3 ps at global route. The derivative gives the output skid
-  buffer 9.72 um east of the macro and the region a 3 um margin (660 um2).
+  buffer 9.72 um east of the macro and the region a 3 um margin (717 um2, of which 321 um2 lie outside
+  the macro and its halo).
 * The lanes take the rest east of the hub, about 45 um by 115 um around the reorder region.
 
 The crossbar (32 bits from each bank's read register in the channels to every lane) and the slice
-registers' word select (32 bits a lane from 3,072 flops) cross the hub on M4 to M7. Neither is timed in
-the loop. The estimates at placement (SS, ideal clocks, ``scripts/loop_paths.tcl``, wire as the
-Manhattan length from pin to pin along the worst path) are:
+registers' word select (32 bits a lane from 3,072 flops) cross the hub on M4 to M7. The worst setup path of
+each (SS, ``scripts/loop_paths.tcl``, with placement estimates and ideal clocks, or the extracted SPEF and
+the built tree) and its wire, the Manhattan length from pin to pin along the path:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Path
      - Revision B, placed
-     - Trial 022a
-     - Trial 022b
+     - Revision B, routed
+     - Compact, placed
+     - Compact, routed
    * - Arbitration loop (request, arbiter, grant, next request)
      - +113.6 ps, 86.8 um
-     - +184.8 ps, 107.2 um
-     - +169.3 ps, 87.3 um
+     - +71.2 ps, 120.9 um
+     - +135.3 ps, 115.6 um
+     - +48.2 ps, 117.0 um
    * - Grant to bank address register
      - +120.9 ps, 113.6 um
-     - +149.6 ps, 130.5 um
-     - +140.9 ps, 110.2 um
+     - +105.4 ps, 110.7 um
+     - +131.8 ps, 130.2 um
+     - +92.5 ps, 120.8 um
    * - Address register to SRAM
      - +668.2 ps, 11.4 um
-     - +688.0 ps, 12.6 um
-     - +685.2 ps, 12.2 um
+     - +563.5 ps, 6.3 um
+     - +686.0 ps, 8.8 um
+     - +574.9 ps, 13.8 um
    * - SRAM to read register
      - +593.3 ps, 30.2 um
-     - +593.2 ps, 30.6 um
-     - +593.9 ps, 33.8 um
+     - +583.0 ps, 11.5 um
+     - +594.4 ps, 31.7 um
+     - +584.8 ps, 9.5 um
    * - Crossbar to operand register
      - +270.2 ps, 256.6 um
-     - +257.7 ps, 221.8 um
-     - +322.6 ps, 212.7 um
+     - +256.2 ps, 233.4 um
+     - +321.1 ps, 223.6 um
+     - +250.5 ps, 202.5 um
+   * - Word index to activation select
+     - +59.2 ps, 179.1 um
+     - +50.8 ps, 125.1 um
+     - +53.5 ps, 273.9 um
+     - +21.1 ps, 133.2 um
 
-Slack at placement with ideal clocks overstates what the tree and the wires leave, so the wire is the
-figure to compare. The loop and the grant-to-address path keep revision B's wire lengths in trial 022b,
-and the crossbar is 44 um shorter. In 022b at global route the worst path of the layout is the loop into
-a bank arbiter's clock gate at -0.7 ps before routing, which took back 12 ps in revision B.
+The compact columns are run 023, the first full layout. The loop's wire after routing is about revision B's
+(117.0 against 120.9 um), and its slack is 23 ps less, since the denser hub leaves less room to size and
+buffer its gates. The word select loses 30 ps for the same reason and is the tighter of the two. The crossbar
+is 31 um shorter. Trial 022b, with 80 spare modules in place of 74, placed the loop at 87.3 um, so the
+placement figures vary by some 30 um between runs of the same floorplan, and the routed figures are the
+ones to compare.
 
 Pins
 ~~~~
@@ -1058,9 +1077,9 @@ Clock tree and reset
 
 The clock plan is the released one. The core gate stands right after the root buffer at the centre of the
 sinks, the unit gates hang below it, and the tree builder balances the lanes' branches against the banks'.
-In trial 022b at global route the registers' mean arrival at SS is 298.0 ps (revision B 316.2 ps). The
-lanes' means lie 290.2 to 298.3 ps and the banks' 294.6 to 304.0 ps, and the 353 port registers lie within
-16.8 ps of the mean, against 44.65 ps allowed.
+In run 023 after routing, the registers' mean arrival at SS is 302.5 ps (revision B 295.6 ps). The lanes'
+means lie 292.6 to 300.3 ps and the banks' 293.1 to 302.0 ps, and the port registers lie within 7.6 ps of
+the mean (revision B 9.2 ps), against 44.65 ps allowed.
 
 Two weak points of revision B are fixed at their cause:
 
@@ -1070,8 +1089,9 @@ Two weak points of revision B are fixed at their cause:
   registers needed hold. In revision B repair also shared an inverter of the reset tree with the enable.
   The clock tree stage now cuts the enable off from the rest before any repair: the port buffer drives
   the enable gate and one buffer for all other loads, and the port's net and the port buffer's net are
-  ``dont_touch``. Repair can only add delay behind that branch buffer. In trial 022b the path is no longer
-  among the five worst at global route.
+  ``dont_touch``. Repair can only add delay behind that branch buffer. The path itself is the released
+  RTL's (``core_enable | ~rst_n`` in the gate wrapper, one gate from the port), which the derivative
+  carries unchanged, so its slack is given by the sign-off run of each layout.
 * The worst hold path, a direct scan hop out of a spare flop (+10.0 ps at FF in sign-off). Hold is
   repaired to a 15 ps margin before routing, and routing took about 5 ps back on such hops, while the
   routed round repaired only failing paths. The derivative's routed round repairs every path under 15 ps
@@ -1083,14 +1103,18 @@ Spare modules
 Each module is revision B's (a tie cell, a scan flop and 11 gates, 13 cells), placed after global placement
 by the same cover: every bin with logic lies within 17.2 um of a module's centre, which keeps each logic
 cell within 19.7 um of every cell of a module once legalized. The smaller area takes 66 modules for the
-cover in trial 022b (revision B 80), and 8 more go where the logic is densest, as in revision B. The 74
+cover in run 023 (revision B 80), and 8 more go where the logic is densest, as in revision B. The 74
 modules are 962 cells, about 1.9% of the standard cells (revision B 2.2%).
 
 Congestion
 ~~~~~~~~~~
 
-Global route in trial 022b found 9 gcell edges over their adjusted capacity, all in the hub (x 78 to 95
-um, y 23 to 91 um), and no overflow. The hub is where the slice registers' select, the crossbar and the
-arbiters' wires meet, at the highest cell density of the die. The placement holds the hub at 0.64 in its
-region, the placement density is 0.70 (released 0.62), and the global router keeps the released share of
-tracks back on each layer (M2 0.30, M3 0.20, M4 to M7 0.10).
+Global route in run 023 found 9 gcell edges over their adjusted capacity, all in the hub (x 78 to 95 um,
+y 23 to 91 um), and no overflow. The router's own estimate puts its tightest area at (77.5, 59.3) um, at
+118% of what detailed routing can fill, with 17.9% of the die above 100% (revision B 119% and 6.9%). The hub
+is where the slice registers' select, the crossbar and the arbiters' wires meet, at the highest cell
+density of the die: at global placement it holds 0.705 of its placeable area and the band 0.692. The
+placement holds the hub at 0.64 of its region, the placement density is 0.70 (released 0.62), and the
+global router keeps the released share of tracks back on each layer (M2 0.30, M3 0.20, M4 to M7 0.10).
+Detailed routing of run 023 went from 29,728 violations after its first pass to 144 after the ninth and
+0 at the end (revision B 14,090, then 0).

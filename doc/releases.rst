@@ -7,7 +7,7 @@ figures of every level are in the README's table and in the hand-off report.
 Release 1.4: ECO 2
 ------------------
 
-Release 1.4 is commit ``6fa67e7`` (tag ``release-1.4``). It adds ECO 2, ``GRADE=gemv_b_eco2``: bit 47 of
+Release 1.4 is commit ``6fa67e7``. It adds ECO 2, ``GRADE=gemv_b_eco2``: bit 47 of
 ``r_data`` becomes a sequence bit (n mod 2 for the n-th result after a reset, covered by bit 46's parity),
 made on revision B's routed layout in metal alone. Three spare cells of module 12 and three existing cells
 are rewired, no cell is added, removed, moved or resized, and 13 nets are routed again; the masks that
@@ -33,7 +33,7 @@ With it, the metal-only rehearsal of release 1.3 was retired, ``make ci`` runs t
 Release 1.3: revision B
 -----------------------
 
-Release 1.3 is commit ``f0b12c3`` (tag ``release-1.3``). It adds revision B, ``GRADE=gemv_b``: the 1.12 GHz
+Release 1.3 is commit ``f0b12c3``. It adds revision B, ``GRADE=gemv_b``: the 1.12 GHz
 macro with ECO 1's parity built afresh from synthesis through routing, in the released outline, pins, pin
 order, macro places, power grid and clock structure, with 88 modules of spare cells (1,144 cells, 2.2% of
 the standard cells) for later metal-only fixes. It is a drop-in for the slot of ``gemv`` and ECO 1
@@ -64,7 +64,7 @@ spares is the next job.
 Release 1.2
 -----------
 
-Release 1.2 is commit ``6a5e9ea`` (tag ``release-1.2``). It adds ECO 1 and changes neither grade's RTL, bench,
+Release 1.2 is commit ``6a5e9ea``. It adds ECO 1 and changes neither grade's RTL, bench,
 model or stage scripts. From a clean checkout of that commit, ``make signoff`` for ``gemv``, ``gemv_fast`` and
 ``gemv_eco1`` rebuilt the three layouts to the same ``final.def`` as runs 011, 012 and 014, each whole sign-off
 run ended in SIGNOFF PASS with the same figures (30 checks passed for ECO 1, 29 for each grade), the
@@ -104,7 +104,7 @@ ECO's figures and ``doc/integration.rst`` what the top level changes to take it.
 Release 1.1
 -----------
 
-Release 1.1 is commit ``0a46e5a`` (tag ``release-1.1``). It adds the 1.2 GHz grade ``gemv_fast`` and changes no
+Release 1.1 is commit ``0a46e5a``. It adds the 1.2 GHz grade ``gemv_fast`` and changes no
 RTL. From a clean checkout of that commit, ``make signoff`` rebuilt ``gemv`` to the same ``final.def`` as run 011
 and ended in SIGNOFF PASS with the same figures, ``make signoff GRADE=gemv_fast`` rebuilt the grade to the
 same ``final.def`` as run 012 and ended in SIGNOFF PASS at 833 ps, the project's own checks passed for both,

@@ -28,3 +28,11 @@ sdc = ["constraints/gemv_shift.sdc"]
 [frozen]
 start = "build/pnr/final.def"
 keep = ["pin_order", "ports"]
+
+# OUTLINE
+# Fixed by the plan from the die-area bound: core 149.526 x 115.020 um, die
+# 153.846 x 119.340 um.
+[[goal]]
+figure = "core_area_um2"
+min = 17198
+max = 17199

@@ -572,7 +572,8 @@ ci-eco:
 # Everything from a clean checkout to GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks on the routed layout.
 # With no GRADE on the command line, every level runs in turn: both grades, ECO 1
-# on the released layout, revision B, then ECO 2 on revision B's layout.
+# on the released layout, revision B, ECO 2 on revision B's layout, and the
+# compact derivative.
 ifeq ($(origin GRADE),file)
 signoff:
 	$(MAKE) signoff GRADE=gemv
@@ -580,6 +581,7 @@ signoff:
 	$(MAKE) signoff GRADE=gemv_eco1
 	$(MAKE) signoff GRADE=gemv_b
 	$(MAKE) signoff GRADE=gemv_b_eco2
+	$(MAKE) signoff GRADE=gemv_compact
 else
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(GRADE)

@@ -6,8 +6,8 @@ below comes from the release run (run 011 in the run table): ``make signoff`` on
 commit, which rebuilt the layout, ran the whole sign-off command and the project's own checks, followed by
 ``signoff run signoff/gemv.toml --release``. Figures that involve the two SRAM macros rest on their
 typical-only models and are estimates. The views and how to use them are in the integration notes. The
-1.2 GHz grade, ``gemv_fast``, ECO 1 and revision B have sections of their own below, with the same figures
-from their runs.
+1.2 GHz grade, ``gemv_fast``, ECO 1, revision B, ECO 2 and the compact derivative have sections of their
+own below, with the same figures from their runs.
 
 Timing
 ------
@@ -494,6 +494,102 @@ since no cell or clock wire changed.
    * - Coverage, mutants
      - 100% of lines and branches; 28 of 30 and 19 of 20 caught, the survivors 11, 27 and 105 as released
 
+Compact derivative
+------------------
+
+The compact derivative (``gemv_compact``) is the function of ECO 2, with revision B's spare modules, laid
+out afresh in a die of 153.846 x 119.340 um (18,360 um2, 79.65% of the released die), with the released
+pins in their order and layers on each edge. Its figures come from run 023: ``make layout
+GRADE=gemv_compact`` (``final.def`` sha256 ``79612b3d...``), its whole sign-off run with ``--record``
+(SIGNOFF PASS, 29 passed) and ``make signoff-checks GRADE=gemv_compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (893 ps)
+     - +19.7
+     - +141.0
+     - +198.2
+   * - hold, ``func``
+     - +33.5
+     - +22.9
+     - +14.6
+   * - setup, ``shift`` (5 ns)
+     - +1,925.7
+     - +2,259.2
+     - +2,430.1
+   * - hold, ``shift``
+     - +33.5
+     - +22.9
+     - +14.6
+
+* Setup, ``func``, SS: a lane's staged epoch into the dispatcher's row count,
+  ``gen_lane[0].u_lane.stage_epoch[3]`` to ``u_dispatch.epoch_rows[18]``, +19.7 ps. At TT and FF the worst
+  is ``rst_n`` into the core gate's enable (+141.0 and +198.2 ps); at SS that path has +29.1 ps in the
+  project's timing of the final DEF and SPEF (revision B +10.1 ps).
+* Hold, FF: a scan hop in the input stage, ``u_ingress.held_data[121]`` to ``held_data[178]``, +14.6 ps
+  (revision B +10.0 ps out of a spare flop).
+* The arbitration loop after routing: +48.2 ps over 117.0 um of wire (revision B +71.2 ps, 120.9 um);
+  the activation word select +21.1 ps (revision B +50.8 ps), both from ``scripts/loop_paths.tcl``.
+
+Clock insertion delay to the registers is 302.0 ps at SS, 219.1 ps at TT and 173.1 ps at FF (revision B
+295.4, 214.1 and 168.7 ps), with 37.8 ps of skew and 39.7 ps of clock slew. The 353 port registers of
+``func`` lie within 13.2 ps of their mean arrival at SS, 9.5 ps at TT and 9.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run 023
+   * - Outline
+     - die 153.846 x 119.340 um, core 149.526 x 115.020 um (1.300:1); 58.2% at the floorplan, 66.5% routed
+   * - Pins
+     - 217 signal pins, each on its released layer and in its released order along its edge (sign-off's
+       ``frozen`` ``pin_order``; ``check-layout``); west 47.17 to 72.17 um, east 44.43 to 54.16 um, south
+       at the released x
+   * - Spare cells
+     - 74 modules of 13 cells (962, 1.9% of the cells), whole and tied; every logic cell within 17.361 um
+       of a whole module (limit 19.7 um, median 9.3 um)
+   * - Vt mix (cells)
+     - 0% SLVT
+   * - Total power, sustained workload
+     - 56.7 mW at TT (38.6 mW in the SRAM macros, estimate)
+   * - Idle power ratio
+     - 1.07%: standard cells draw 0.194 mW idle against 18.11 mW in the sustained workload (TT, routed
+       netlist with its extracted parasitics, SRAMs left out)
+   * - Static IR drop
+     - VDD 1.15% (8.02 mV), VSS 1.22% (8.56 mV), worst at the ROB macro
+   * - Cycles per row
+     - 9.94 (``workload`` and ``sustained6``), 11.66 (``tokens3``, the worst)
+   * - Cells
+     - 51,376 routed (taps and fill aside), 962 of them spares; 38,150 after synthesis; 9,312 flops with
+       the spares
+   * - Wire
+     - 560,848 um, 0 router violations
+   * - Scan
+     - 8 chains of 1,162 to 1,165 flops with 74 spare flops; the shift simulation passes through every chain
+   * - Four-state run
+     - passes on the routed netlist
+   * - DRC and LVS
+     - 0 violations on 39 of 192 windows; 0 shorts, 0 of 52,194 nets open
+   * - Equivalence
+     - sign-off's ``equiv``: routed netlist equal to the patched RTL's synthesis in full. The project's job:
+       placed netlist equal to the patched RTL (19.5 s); not run on the routed netlist
+   * - Bench, coverage, mutants
+     - ECO 2's bench on the patched RTL and in ``gatesim`` on the routed netlist; 100% of lines and
+       branches; 28 of 30 and 19 of 20 caught, the survivors as released
+
+The hand-off views are ``build/compact/handoff/`` (``make handoff GRADE=gemv_compact``): ``gemv_compact.gds``,
+``.lef``, ``_SS.lib``, ``_FF.lib``, ``.v``, ``_SS.spef``, ``_FF.spef``, ``_func.sdc``, ``_shift.sdc``,
+``_scan_chains.txt`` and ``_spares.txt``. The layout picture is ``doc/gemv_compact_layout.png`` and the
+congestion map at global route ``doc/gemv_compact_congestion.png``.
+
 Compare points left to random runs
 ----------------------------------
 
@@ -552,4 +648,7 @@ Not run, estimated or open
   A fix of ECO 1's size (18 full adders at
   one place) or one that needs a flop on the free-running clock is beyond them and would change base
   layers (plan, Spare cells).
+* The compact derivative starts at 58.2% utilization, not the 46% of the released outline, since its die
+  bound leaves no larger core (plan, Compact derivative). Its ``--release`` run and the project's proof of
+  its routed netlist are not in run 023.
 * ``signoff/pending`` is empty: no check of the release run is open.

@@ -393,3 +393,48 @@ ECO 2 come from release 1.4, commit ``6fa67e7``, built by ``make signoff GRADE=g
 checkout, whose whole sign-off run and ``--release`` run both ended in SIGNOFF PASS (run 021, with the
 figures of run 020). Every figure that involves the SRAM macros rests on their typical-only models and is an
 estimate. The sign-off pending list is empty.
+
+Compact derivative
+------------------
+
+The compact derivative (``gemv_compact``) has the function of ECO 2 (parity on ``r_data[46]``, the
+sequence bit on ``r_data[47]``) and revision B's kind of spare modules, in a smaller outline for a new die.
+Its ports, their behaviour, the period and the budgets are those of ECO 2. To take it in place of the
+released macro, the top level changes:
+
+* the outline: 153.846 x 119.340 um (released 172.476 x 133.650 um), so the 64 instances take 18,360 um2
+  each in place of 23,051 um2;
+* the pin places. Every pin keeps its side, its layer and its place in the released order along its edge.
+  The west pins are packed between the bank rows, 47.17 to 72.17 um up the west edge (released 48.59 to
+  85.60 um); the east pins keep their pitch, 7.104 um lower than released (44.43 to 54.16 um); the south
+  pins keep their x (``clk`` at 84.96 um). The exact shapes are in ``gemv_compact.lef``;
+* the power straps: VDD and VSS pins on M9, 1.6 um wide and 16.2 um apart as released, at x = 11.824 +
+  16.2k um for VDD (k = 0 to 8) and 2.6 um west of each for VSS, over the height of the core. The top's
+  grid must land on these places;
+* the clock balance at the neighbours: insertion delay to the registers 302.0 ps at SS, 219.1 ps at TT and
+  173.1 ps at FF (released 299.5, 216.8 and 171.1 ps). The Liberty views carry it;
+* the receiver of the result stream, as for ECO 2, and the scan chain order (below);
+* all masks and views.
+
+The macro's static IR drop, measured from its M9 pins with the SRAM power of the specification, is
+1.15% (VDD) and 1.22% (VSS), against 0.89% and 0.87% released, since its power density is 1.26 times the
+released one. A top that budgets the drop across its own grid should take this figure.
+
+The chains of the compact derivative (run 023):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Length
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 6, 7
+     - 1,164
+     - same polarity
+   * - 3, 4
+     - 1,165
+     - inverted
+   * - 5
+     - 1,162
+     - same polarity

@@ -29,3 +29,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 019,2026-12-23,25e48ba,ECO stage and sign-off (frozen goals equiv slack structure),20.6,0.0,10.0,0,0,8264,50945,ECO 2 first version (bit 47 toggled in the output register; 2 spares and 2 AO32 pins): routed clean with 0 cells moved; equiv undecided on u_rob.skid_data[47] which synthesis drops; replaced (019-eco2-first-version.rst)
 020,2026-12-23,93e2276,sign-off (whole),20.6,0.0,10.0,0,0,8264,50945,ECO 2 on revision B in metal alone: 3 spares of module 12 and 3 cells rewired; 13 nets routed again; base_layers frozen; SIGNOFF PASS with record; own checks pass (020-eco2.rst)
 021,2026-12-23,6fa67e7,sign-off (whole and release),20.6,0.0,10.0,0,0,8264,50945,release 1.4 from a clean checkout: make signoff for gemv_b_eco2 gemv_b gemv gemv_fast gemv_eco1 SIGNOFF PASS (layouts as runs 020 016 011 012 014) and gemv_b_eco2 --release SIGNOFF PASS; make ci 13 passed in 240 s (021-release-1.4.rst)
+022a,2026-12-24,uncommitted,global route (flow timing),-25.3,-114.1,33.6,0,-,8297,-,compact derivative first floorplan trial: loop -25.3 ps with lanes pushed into the corners by the released ROB region; rst_n -13.7 ps behind a hold buffer at the port (022-compact-floorplan-trials.rst)
+022b,2026-12-24,uncommitted,global route (flow timing),-0.7,-0.7,31.4,0,-,8200,-,compact derivative second trial: smaller ROB region and the enable cut off from the reset tree before repair; rst_n out of the five worst (022-compact-floorplan-trials.rst)
+023,2026-12-24,2b63009,sign-off (whole),19.7,0.0,14.6,0,0,8299,51376,compact derivative first full layout: die 18360 um2 (79.65%); SIGNOFF PASS with record; own checks pass; IR 1.22%; loop +48.2 ps (023-compact.rst)

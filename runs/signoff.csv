@@ -67,6 +67,23 @@ gemv_b_metal,setup_slack_ns,0.02056
 gemv_b_metal,synth_cells,38375
 gemv_b_metal,timed_endpoints,49571
 gemv_b_metal,wire_length_um,576378
+gemv_compact,bench_cycles_per_row,9.94
+gemv_compact,bench_idle_end_ns,11187
+gemv_compact,bench_idle_start_ns,9401
+gemv_compact,bench_load_end_ns,9320
+gemv_compact,bench_load_start_ns,647
+gemv_compact,cell_area_um2,8299.43
+gemv_compact,core_area_um2,17198.5
+gemv_compact,die_area_um2,18360
+gemv_compact,excepted_endpoints,0
+gemv_compact,exceptions,1
+gemv_compact,hold_slack_ns,0.014614
+gemv_compact,period_ns,0.893
+gemv_compact,power_mw,56.6501
+gemv_compact,setup_slack_ns,0.019736
+gemv_compact,synth_cells,38150
+gemv_compact,timed_endpoints,49531
+gemv_compact,wire_length_um,560848
 gemv_eco1,bench_cycles_per_row,9.94
 gemv_eco1,bench_idle_end_ns,11187
 gemv_eco1,bench_idle_start_ns,9401

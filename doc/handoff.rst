@@ -580,7 +580,7 @@ Clock insertion delay to the registers is 302.0 ps at SS, 219.1 ps at TT and 173
      - 0 violations on 39 of 192 windows; 0 shorts, 0 of 52,194 nets open
    * - Equivalence
      - sign-off's ``equiv``: routed netlist equal to the patched RTL's synthesis in full. The project's job:
-       placed netlist equal to the patched RTL (19.5 s); not run on the routed netlist
+       placed and routed netlists equal to the patched RTL (19.5 s and 19.9 s)
    * - Bench, coverage, mutants
      - ECO 2's bench on the patched RTL and in ``gatesim`` on the routed netlist; 100% of lines and
        branches; 28 of 30 and 19 of 20 caught, the survivors as released
@@ -649,6 +649,5 @@ Not run, estimated or open
   one place) or one that needs a flop on the free-running clock is beyond them and would change base
   layers (plan, Spare cells).
 * The compact derivative starts at 58.2% utilization, not the 46% of the released outline, since its die
-  bound leaves no larger core (plan, Compact derivative). Its ``--release`` run and the project's proof of
-  its routed netlist are not in run 023.
+  bound leaves no larger core (plan, Compact derivative). Its ``--release`` run is not in run 023.
 * ``signoff/pending`` is empty: no check of the release run is open.

@@ -12,6 +12,7 @@ plan fixed after the trials of run 022.
    signoff run signoff/gemv_compact.toml -j 4 --record
    make signoff-checks GRADE=gemv_compact
    make equivalence GRADE=gemv_compact EQ_STAGE=4_place
+   make equivalence GRADE=gemv_compact EQ_STAGE=final EQ_DIR=build/compact/equivalence_routed
 
 ``final.def`` sha256 ``79612b3d...``. The whole sign-off run ended in
 ``SIGNOFF PASS gemv_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``.
@@ -92,6 +93,7 @@ Own checks
    idle_power_ratio PASS: idle 1.07% of full load, at most 15%
    layout check: 56 passed, 0 failed (4_place.def), and its self-test fails on each bad input
    equivalence (placed netlist against the patched RTL): EQUIVALENT in 19.5 s
+   equivalence (routed netlist against the patched RTL): EQUIVALENT in 19.9 s
 
 Against revision B
 ------------------
@@ -148,4 +150,3 @@ Not run
 -------
 
 * No ``--release`` run on this layout: release 1.5 makes it from a clean checkout.
-* The project's equivalence job ran on the placed netlist, not on the routed one.

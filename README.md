@@ -76,7 +76,7 @@ Open, listed rather than hidden:
 * The project's own equivalence proof reads x in the RTL as don't care and clock gates as enables; on the
   released, ECO 1 and ECO 2 routed netlists it ended undecided (revision B's passed), so for those levels
   the chain is sign-off's `equiv` (routed = synthesis) and the own proof of synthesis = RTL. `gemv_fast`
-  and the compact derivative were proved on their placed netlists.
+  was proved on its placed netlist, and the compact derivative on its placed and routed netlists.
 * Three mutants survive the bench (11, 27, 105; `runs/010-mutant-survivors.rst`): two only keep a clock gate
   open and one moves result cycles within what the specification leaves free.
 * Both SRAM models are typical only, so every path and power figure that touches them is an estimate, and

@@ -91,6 +91,9 @@ Own checks
    full load        standard cells 18.1136 mW (sequential 6.3329, combinational 7.2033, clock 4.5774)
    idle             standard cells 0.1938 mW (sequential 0.0646, combinational 0.0193, clock 0.1100)
    idle_power_ratio PASS: idle 1.07% of full load, at most 15%
+   PASS reach: largest 17.361 um (limit 19.7), scan_en_root4452 at (66.015, 2.295) um to module 15;
+     median 9.315 um, p99 16.065 um; 50414 logic cells, 0 beyond reach
+   spares PASS / spares self-test PASS
    layout check: 56 passed, 0 failed (4_place.def), and its self-test fails on each bad input
    equivalence (placed netlist against the patched RTL): EQUIVALENT in 19.5 s
    equivalence (routed netlist against the patched RTL): EQUIVALENT in 19.9 s
@@ -139,8 +142,8 @@ Against revision B
      - 18.32 mW, 0.236 mW (1.29%)
      - 18.11 mW, 0.194 mW (1.07%)
    * - Spare modules, reach
-     - 88 (1,144 cells, 2.2%), 17.4 um
-     - 74 (962 cells, 1.9%), see below
+     - 88 (1,144 cells, 2.2%), 17.361 um
+     - 74 (962 cells, 1.9%), 17.361 um (median 9.315 um)
 
 The IR drop rose by 1.29 and 1.41 times, against the plan's 1.26, with its worst point at the ROB macro
 (0.8 mW in 234 um2), whose region is now smaller. Loop and ``rst_n`` slacks are the project's OpenSTA

@@ -501,7 +501,10 @@ The compact derivative (``gemv_compact``) is the function of ECO 2, with revisio
 out afresh in a die of 153.846 x 119.340 um (18,360 um2, 79.65% of the released die), with the released
 pins in their order and layers on each edge. Its figures come from run 023: ``make layout
 GRADE=gemv_compact`` (``final.def`` sha256 ``79612b3d...``), its whole sign-off run with ``--record``
-(SIGNOFF PASS, 29 passed) and ``make signoff-checks GRADE=gemv_compact``.
+(SIGNOFF PASS, 29 passed) and ``make signoff-checks GRADE=gemv_compact``. Release 1.5 (commit ``49017ac``,
+run 024) rebuilt the same layout from a clean checkout, and its whole sign-off run, its own checks and
+``signoff run signoff/gemv_compact.toml --release`` (30 passed) ended in SIGNOFF PASS with the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -649,5 +652,5 @@ Not run, estimated or open
   one place) or one that needs a flop on the free-running clock is beyond them and would change base
   layers (plan, Spare cells).
 * The compact derivative starts at 58.2% utilization, not the 46% of the released outline, since its die
-  bound leaves no larger core (plan, Compact derivative). Its ``--release`` run is not in run 023.
+  bound leaves no larger core (plan, Compact derivative).
 * ``signoff/pending`` is empty: no check of the release run is open.

@@ -4,6 +4,32 @@ Releases
 Each release names the commit whose clean checkout rebuilt its layouts and passed sign-off. The
 figures of every level are in the README's table and in the hand-off report.
 
+Release 1.5: compact derivative
+-------------------------------
+
+Release 1.5 is commit ``49017ac``. It adds the compact derivative, ``GRADE=gemv_compact``: the function of
+ECO 2 with revision B's kind of spare modules (74 modules of 13 cells), laid out afresh in a 1.3:1 die of
+153.846 x 119.340 um, 18,360 um2 or 79.65% of the released die, with the released pins in their order and
+layers on each edge. ``rtl/``, ``tb/`` and ``model/`` are unchanged; the derivative builds ECO 1's and ECO
+2's patches. Its flow fixes two weak points of revision B at their cause: the ``rst_n`` port buffer drives
+the core gate's enable gate apart from the reset tree, and the routed round repairs hold to the flow's 15
+ps margin.
+
+From a clean checkout of that commit, ``make signoff GRADE=gemv_compact NUM_THREADS=8`` rebuilt the
+layout to the same ``final.def`` as run 023 (``79612b3d...``), the whole sign-off run ended in SIGNOFF
+PASS, the project's own checks passed, and ``signoff run signoff/gemv_compact.toml --release`` passed
+with 30 checks. From the same checkout ``gemv``, ``gemv_fast``, ``gemv_eco1``, ``gemv_b`` and
+``gemv_b_eco2`` rebuilt to their released ``final.def`` (``00b2467b...``, ``8bbafb87...``,
+``0272ebf9...``, ``c331d570...``, ``aee6d789...``), and the whole sign-off runs and own checks of all
+five were repeated, each ending in SIGNOFF PASS (run 024, ``runs/024-release-1.5.rst``). With it, ``make ci`` holds the derivative's flow
+through placement, its proof and its early run (18 steps in 269 s from a clean checkout), and the README
+names releases by commit.
+
+.. figure:: gemv_compact_layout.png
+   :width: 70%
+
+   The compact derivative, routed (run 023)
+
 Release 1.4: ECO 2
 ------------------
 

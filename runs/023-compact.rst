@@ -152,4 +152,5 @@ timing of the final DEF and SPEF at SS, not sign-off's.
 Not run
 -------
 
-* No ``--release`` run on this layout: release 1.5 makes it from a clean checkout.
+* No ``--release`` run on this layout here: release 1.5 (run 024) made it from a clean checkout, on the same
+  ``final.def``, and it passed.

@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 022a,2026-12-24,uncommitted,global route (flow timing),-25.3,-114.1,33.6,0,-,8297,-,compact derivative first floorplan trial: loop -25.3 ps with lanes pushed into the corners by the released ROB region; rst_n -13.7 ps behind a hold buffer at the port (022-compact-floorplan-trials.rst)
 022b,2026-12-24,uncommitted,global route (flow timing),-0.7,-0.7,31.4,0,-,8200,-,compact derivative second trial: smaller ROB region and the enable cut off from the reset tree before repair; rst_n out of the five worst (022-compact-floorplan-trials.rst)
 023,2026-12-24,2b63009,sign-off (whole),19.7,0.0,14.6,0,0,8299,51376,compact derivative first full layout: die 18360 um2 (79.65%); SIGNOFF PASS with record; own checks pass; IR 1.22%; loop +48.2 ps (023-compact.rst)
+024,2026-12-24,49017ac,sign-off (whole and release),19.7,0.0,14.6,0,0,8299,51376,release 1.5 from a clean checkout: all six layouts rebuilt to their final.def; gemv_compact whole and --release SIGNOFF PASS with own checks; whole runs and own checks of gemv_b gemv_fast gemv_eco1 gemv gemv_b_eco2 SIGNOFF PASS (024-release-1.5.rst)

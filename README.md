@@ -58,15 +58,16 @@ and the hand-off report (`doc/handoff.rst`) give the paths behind each figure. N
 
 ## Status
 
-Release 1.4 is commit `6fa67e7` (run 021): its clean checkout rebuilt every level to its recorded
-`final.def`, and the whole sign-off runs and own checks of all five levels, and ECO 2's `--release` run,
-ended in SIGNOFF PASS. The compact derivative (run 023) is signed off on its first layout (SIGNOFF PASS,
-own checks pass) and is not yet released. `doc/releases.rst` has the history.
+Release 1.5 is commit `49017ac` (run 024). Its clean checkout rebuilt all six levels to their recorded
+`final.def`, the compact derivative's whole sign-off run, own checks and `--release` run ended in SIGNOFF
+PASS, and the whole sign-off runs and own checks of the five earlier levels were repeated, each ending in
+SIGNOFF PASS. Later commits change documents only. `doc/releases.rst` has the history.
 
-Closed: every target in the table for the five released levels, each with a `--release` run that ended in
-SIGNOFF PASS (`gemv` run 011, `gemv_fast` run 013, ECO 1 run 015, revision B run 017, ECO 2 run 021). RTL
-freeze is at commit `3120cda`; after it an RTL change is made only as an ECO patch in `eco/`, and `rtl/`,
-`tb/` and `model/` stay as released. `signoff/pending` is empty.
+Closed: every target in the table for every level, but the compact derivative's 46% start (notes above).
+Each level has a `--release` run that ended in SIGNOFF PASS (`gemv` run 011, `gemv_fast` run 013, ECO 1
+run 015, revision B run 017, ECO 2 run 021, the compact derivative run 024). RTL freeze is at commit
+`3120cda`; after it an RTL change is made only as an ECO patch in `eco/`, and `rtl/`, `tb/` and `model/`
+stay as released. `signoff/pending` is empty.
 
 Open, listed rather than hidden:
 

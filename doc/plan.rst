@@ -1118,3 +1118,380 @@ placement holds the hub at 0.64 of its region, the placement density is 0.70 (re
 global router keeps the released share of tracks back on each layer (M2 0.30, M3 0.20, M4 to M7 0.10).
 Detailed routing of run 023 went from 29,728 violations after its first pass to 144 after the ninth and
 0 at the end (revision B 14,090, then 0).
+
+Low-power revision
+------------------
+
+``gemv_compact_lp`` does the compact derivative's work at the same rate for at least 10% less power, and
+drops into its place: the same die, pins, power pins and ports, so a top that took the compact derivative
+takes the revision's views alone. Its specification adds two figures to the compact derivative's: the
+sustained workload's power (sign-off's ``power_mw`` at TT) at most 51.0 mW, 90% of run 023's 56.65 mW, and the
+workload's rate kept at 9.94 cycles a row. The standard cells' own share at full load must fall by 10% too,
+from 18.11 to at most 16.3 mW, and their idle power may not rise above run 023's 0.194 mW, since that part
+rests on the cell library and not on the SRAM model. ``make layout GRADE=gemv_compact_lp`` builds it under
+``build/compact_lp`` from the compact derivative's patched RTL with one more patch (``eco/lp_rtl.patch``),
+and reads ``flow/settings_compact_lp.tcl``, which repeats the compact derivative's outline, macro, pin, grid
+and spare settings and adds its own clock tree settings.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance power of run 023's workload (``power/instances.tsv``, TT, extracted), summed by
+``scripts/power_by_unit.py`` with the workload's pin activity and the routed DEF. Clock buffers count to the
+unit of the gate that drives them, repair buffers to the unit whose cell starts their chain. Figures in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Clock buffers
+     - Logic
+     - Repair buffers
+     - Macros
+     - Total
+   * - Banks (8)
+     - 0.875
+     - 0.228
+     - 0.389
+     - 0.254
+     - 0.875
+     - 25.072
+     - 27.693
+   * - Lanes (8)
+     - 2.245
+     - 0.574
+     - 1.106
+     - 1.771
+     - 0.310
+     -
+     - 6.007
+   * - Reorder buffer
+     - 0.183
+     - 0.015
+     - 0.104
+     - 0.035
+     - 0.019
+     - 3.165
+     - 3.521
+   * - Activation slice and word select
+     - 1.342
+     - 0.080
+     - 0.226
+     - 0.594
+     - 0.333
+     -
+     - 2.575
+   * - Ingress
+     - 1.010
+     - 0.075
+     - 0.031
+     - 0.236
+     - 0.459
+     -
+     - 1.812
+   * - Crossbar and top level
+     -
+     -
+     -
+     - 0.614
+     - 1.120
+     -
+     - 1.734
+   * - Power and reset (core tree)
+     - 0.037
+     - 0.009
+     - 1.262
+     - 0.001
+     -
+     -
+     - 1.308
+   * - Dispatcher
+     - 0.565
+     - 0.056
+     - 0.287
+     - 0.067
+     - 0.033
+     -
+     - 1.007
+   * - Ports and other
+     -
+     -
+     - 0.099
+     -
+     - 0.389
+     -
+     - 0.488
+   * - Spare modules
+     - 0.104
+     -
+     -
+     - 0.001
+     -
+     -
+     - 0.105
+   * - All
+     - 6.361
+     - 1.037
+     - 3.505
+     - 3.572
+     - 3.538
+     - 28.238
+     - 46.250
+
+Sign-off adds the 10.40 mW that the specification gives the nine SRAMs for the IR analysis (1.2 mW a bank
+and 0.8 mW for the reorder macro) to the macro group, which gives run 023's 56.65 mW: 18.01 mW of standard
+cells, 28.24 mW of the SRAM models and 10.40 mW fixed. No change of the design moves the fixed part, so the
+5.65 mW to save must come from the other 46.25 mW (12.2% of it).
+
+Three findings lead the plan:
+
+* The SRAM models charge 1.345 pJ at each clock edge, rising and falling, whatever the enable, so each
+  macro draws 3.0 mW while its clock runs. The banks' clocks pass 1,109 edges a microsecond, of which 901
+  carry an access (81%): each bank's gate opens whenever a lane asks for it, not only when it reads or
+  writes. The reorder macro's two clock pins share the reorder unit's gate and pass 563 edges a
+  microsecond each, for 113 reads and 113 writes.
+* The 3,072 slice flops draw 1.04 mW with their clocks stopped 99.6% of the time. Their data inputs follow
+  ``beat_data``, which changes with every weight beat, and synthesis puts an inverter in front of each flop
+  (3,072 inverters, counted under the top level). The slice loads only on ACT beats, so all of that
+  toggling is wasted.
+* The clock tree (3.51 mW in 1,165 buffers and 1.04 mW in 727 gates) is a quarter of the standard cells.
+  The core gate's own tree reaches every unit gate and 353 flops across the die (1.26 mW), and the leaf
+  level holds 873 buffers of about 12 sinks each.
+
+Clock tree by gate, from the same data: buffers and sinks behind each gate, their power and the share of
+clock edges that the gate passes in the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 8 8 8 10 10
+
+   * - Gate
+     - Gates
+     - Buffers
+     - Flops
+     - Gates behind
+     - Macros
+     - Power (mW)
+     - Passes
+   * - Core gate
+     - 1
+     - 171
+     - 353
+     - 78
+     - 0
+     - 1.115
+     - 100%
+   * - Lane gates
+     - 8
+     - 188
+     - 64
+     - 240
+     - 0
+     - 1.023
+     - 74.6%
+   * - Lanes, inferred gates
+     - 240
+     - 39
+     - 2,856
+     - 0
+     - 0
+     - 0.657
+     - 38.5%
+   * - Bank gates
+     - 8
+     - 41
+     - 24
+     - 56
+     - 8
+     - 0.425
+     - 99.0%
+   * - Dispatcher gate
+     - 1
+     - 44
+     - 256
+     - 128
+     - 0
+     - 0.290
+     - 55.5%
+   * - Slice, inferred gates
+     - 240
+     - 508
+     - 3,328
+     - 0
+     - 0
+     - 0.215
+     - 23.6%
+   * - Banks, inferred gates
+     - 56
+     - 0
+     - 576
+     - 0
+     - 0
+     - 0.173
+     - 46.4%
+   * - Input gate
+     - 1
+     - 7
+     - 267
+     - 0
+     - 0
+     - 0.156
+     - 100%
+   * - Reorder gate
+     - 1
+     - 32
+     - 73
+     - 6
+     - 2
+     - 0.107
+     - 50.3%
+   * - Slice gate
+     - 1
+     - 120
+     - 0
+     - 216
+     - 0
+     - 0.091
+     - 9.5%
+   * - Other inferred gates
+     - 170
+     - 2
+     - 1,485
+     - 0
+     - 0
+     - 0.191
+     - 3 to 75%
+
+The macros' clock edges against their accesses (edges and accesses a microsecond, from the workload's
+activity at the macro pins):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macro
+     - Clock pin
+     - Edges
+     - Accesses
+     - Power (mW)
+   * - Each bank (8)
+     - ``clk``
+     - 1,107 to 1,110
+     - 901
+     - 3.13 to 3.14
+   * - Reorder macro
+     - ``rclk``
+     - 563
+     - 113 reads
+     - 3.17 (both pins)
+   * - Reorder macro
+     - ``wclk``
+     - 563
+     - 113 writes
+     -
+
+A real SRAM would not spend an access's energy on a cycle with its chip enable low: it latches the enable
+and holds its word lines and sense amplifiers off, so a disabled edge costs its clock input and latches,
+a few percent of an access. On silicon the macro gates below would save the clock pin's load and that
+small part, well under a tenth of the model's figure. The model's saving counts in sign-off's
+``power_mw``, and we mark it as an estimate wherever we quote it. The standard-cell target stands apart
+from it for that reason.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 27 27
+
+   * - Measure
+     - Kind
+     - Estimated saving
+     - Timing
+     - Area and congestion
+   * - 1. Each bank macro's clock through its own gate, from the core clock, enabled by the macro's
+       access (``access_valid``)
+     - RTL
+     - 4.7 mW on the models (8 x 3.13 x 0.19), an estimate
+     - The enable is a register of the bank, one cycle ahead. The macro's clock comes one gate after the
+       core tree instead of after the bank's tree, some 40 ps earlier than its registers. Address to SRAM
+       had 575 ps of slack in run 023 and loses that; SRAM to read register (585 ps) gains it, and hold
+       into the macro's inputs gains it too.
+     - 8 gates beside the macros, outside the hub
+   * - 2. The reorder macro's read and write clocks through a gate each, enabled by ``read_valid`` and
+       ``write_valid``
+     - RTL
+     - 2.5 mW on the model (2 x 1.58 x 0.80), an estimate
+     - Both enables are registers of the reorder unit, a cycle ahead. No path of the result port passes
+       the new gates.
+     - 2 gates beside the reorder macro
+   * - 3. Slice data held at zero outside ACT beats: 128 AND cells behind ``beat_data``, enabled by
+       ``act_valid``, ahead of the slice flops
+     - RTL
+     - 1.0 mW of flops and inverters, 0.2 mW of ``beat_data`` wire and buffers
+     - ``act_valid`` gains 128 loads and a buffer tree; the path to the slice flops gains one gate, in a
+       cycle with over 100 ps of slack at placement
+     - 128 cells (9 um2) near the ingress registers; the slice's data wires stop toggling across the hub
+   * - 4. Larger sink clusters at the leaf level of the clock tree
+     - Layout
+     - 0.3 to 0.6 mW of leaf buffers, to be measured at the tree stage
+     - Skew is held by the same 30 ps bound; the port registers' window stays within the port budgets
+     - Fewer, larger leaf buffers
+   * - 5. Routed hold round at the compact derivative's margins, with the macros' earlier clock
+     - Layout
+     - Fewer hold buffers at the macro inputs (611 today, 0.14 mW)
+     - Hold margin unchanged (15 ps)
+     -
+
+Measures 1 and 2 are RTL changes because the clock pins are the macros' and only the RTL chooses what
+gates them. Measure 3 is an RTL change because synthesis removes a plain ``act_valid ? beat_data : 0`` as
+redundant (the flops load only while ``act_valid`` is high): the first trial's netlist had no isolation at
+all. The patch therefore instantiates the kit's AND cells in a wrapper (``gemv_isolate``), as it does the
+clock gates, and synthesis keeps instantiated cells. Taken together, the estimates give about 7.2 mW on the
+models and 1.5 to 1.9 mW of standard cells, so ``power_mw`` should land near 47.6 mW and the standard
+cells near 16.3 mW. The standard-cell target is the tight one, and measures 4 and 5 are judged at the
+clock tree stage and global route with the placed netlist's own power on the workload.
+
+Ruled out: swapping flops or clock buffers to RVT (their clock-pin energy is only 3 to 5% lower, and
+leakage is 0.05 mW of standard cells at TT); gating ``u_ingress.held_data`` (the skid buffer behind the
+``w_data`` port, left ungated on purpose so that the port registers hang on the input gate alone); and
+gating the crossbar's broadcast per lane (eight copies of each bank's 32 wires across the hub).
+
+Function and proof
+~~~~~~~~~~~~~~~~~~
+
+The patch changes no register and no port. The SRAM models do nothing at an edge with their enable low,
+and the new gates pass exactly the edges with the enable high, so the macros see the same accesses.
+Every new gate's enable is, by the RTL's text, the macro's own enable before the ``~scan_en`` term, and a
+subset of the unit gate that clocked the macro before (``access_valid`` is a term of ``bank_active``,
+``read_valid`` and ``write_valid`` of ``rob_active``), so no edge with an access is lost. The AND cells
+change the slice's data only in cycles when it does not load.
+
+The project's own proof (``make equivalence-revision GRADE=gemv_compact_lp``) compares the revision's
+synthesized netlist with the compact derivative's patched RTL, clock gates read as enables. The macros'
+clock pins are the one place that differs on purpose, so the proof ties them to the clock port on both
+sides and compares every register, port and other macro pin. The level's own proof then compares its
+final netlist with its RTL, as for every level.
+
+Timing, hold, scan and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Enables at SS. Each macro gate's enable is a register clocked by the same core clock and sits within
+  about 20 um of the macro, so the enable path is one wire against a cycle less the gate's early clock.
+  The AND cells' ``act_valid`` is an ingress register.
+* Hold on the gated branches. A macro gate's clock is earlier than the registers that launch into the
+  macro, which helps hold there. Data out of the macro to the read registers keeps the macro's 0.22 ns
+  clock-to-output, against the read registers' later clock.
+* Scan. The new gates have ``scan_en`` as their test enable, as every other gate does, so in shift mode
+  the macros' clocks run and their enables are held low by the wrappers. No flop moves from one gate to
+  another, so the chains and their order come from the same stitching.
+* Reset. The macros hold no state that reset sets. In reset the bank and reorder registers that feed the
+  new enables are reset through their own gates, which reset opens, so the macro gates close at the first
+  edge of reset and stay closed until an access.
+* IR drop. The revision draws less, so the drop can only fall from run 023's 1.22%.
+* Congestion at the hub. The 128 AND cells and their ``act_valid`` tree are new, but the slice's data
+  wires already cross the hub in the compact derivative. The macro gates lie outside it. The table of the
+  run record compares the global-route congestion with run 023's.

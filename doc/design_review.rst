@@ -10,7 +10,8 @@ the change to three slice registers. Rows 37 to 41 come from a review of the pla
 ``r_data[46]``), rows 57 to 77 from a review of the plan of revision B (spare cells and the reset path
 into the core gate), rows 78 to 91 from a review of the plan of ECO 2 (the sequence bit on
 ``r_data[47]``, in metal alone on revision B) in its first version, and rows 92 to 98 from a review of the
-plan of the compact derivative (``gemv_compact``). Each fix
+plan of the compact derivative (``gemv_compact``), and rows 99 to 106 from a review of the plan of its
+low-power revision (``gemv_compact_lp``). Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -626,3 +627,62 @@ with ``+seed=N``.
      - minor
      - Corrected in the plan.
      - plan
+   * - 99
+     - The standard-cell target rested on mixed figures: the plan quoted the project's 18.11 mW with
+       sign-off's per-instance 18.01 mW beside it, its estimate of 1.5 to 1.9 mW could miss 16.3 mW, the
+       clock tree measure was not yet in the settings, and no check held the revision to the standard-cell
+       bounds.
+     - major
+     - The plan names one measure for the bounds (the project's own, 18.11 mW) and keeps sign-off's sum
+       apart. ``scripts/idle_power.py`` takes ``--full-limit-mw 16.3`` and ``--idle-limit-mw 0.194`` for this
+       level in ``make checks``, and its self-test sees a bound below the full load fail. The clock tree
+       measure is set in ``flow/settings_compact_lp.tcl`` once the trials at global route have measured it.
+     - ``make checks`` (``idle-power``), ``checks-selftest``, runs 025a to 025e
+   * - 100
+     - The plan said the macros' gated clocks would arrive about 40 ps before their registers, helping hold
+       into the macros. The tree builder balances each gated macro pin with its unit's registers, and in
+       the first trial the macro clocks came 3 to 14 ps after them; the hold measure built on that premise.
+     - minor
+     - The hold measure is dropped and the timing column corrected: the read pipeline keeps its timing.
+     - trial 025b (clock report)
+   * - 101
+     - The isolation cells stood in the slice unit, which the floorplan binds to the hub: the cells fell in
+       the hub, the ``beat_data`` wires from the band kept toggling into it, and the hub's gcell edges over
+       capacity rose from 11 to 27.
+     - major
+     - The AND cells move into the ingress unit, which the floorplan keeps in the band, and drive the
+       slice's copy of the data (``act_data``).
+     - trials 025b and 025c (global route)
+   * - 102
+     - The trial with the cells in the hub missed setup at global route by 48.2 ps on the arbitration path
+       into bank 1's clock gate (run 023's layout had +0.7 ps at the same stage).
+     - major
+     - Cause: the displaced hub placed the arbiter's logic far from bank 1. With the cells in the band the
+       trial came back to -1.7 ps at global route, within what routing recovers (run 023 went from +0.7 to
+       +19.7 ps).
+     - trial 025c, run 025
+   * - 103
+     - The estimate for the SRAM models counted each macro's 3.13 mW as clock power, but 0.15 mW of it is
+       leakage and data pins. The savings are 4.48 and 2.42 mW, not 4.7 and 2.5.
+     - minor
+     - Corrected in the plan (6.9 mW on the models).
+     - plan, run 025 (``macro_power_mw``)
+   * - 104
+     - The plan said no path of the result port passes the new gates. The reorder macro's read data,
+       launched by the gated read clock, reaches ``r_data``'s register and the skid entry.
+     - minor
+     - Corrected. The path is timed by sign-off's port and setup checks as before.
+     - run 025 (timing)
+   * - 105
+     - The IR argument (the revision draws less, so the drop can only fall) does not hold: the IR analysis
+       charges the macros at fixed figures, and the new cells sit in new places.
+     - minor
+     - The plan leaves the figure to sign-off's IR check, against run 023's 1.22%.
+     - run 025 (ir)
+   * - 106
+     - Reset in mid-traffic: an access registered when reset starts completes at the first edge, so the
+       macro gates close after that edge, not at it. The equivalence target was not yet written.
+     - minor
+     - Corrected in the plan; ``make equivalence-revision`` compares the revision's synthesis with the
+       compact derivative's patched RTL.
+     - bench ``reset``, ``make equivalence-revision``

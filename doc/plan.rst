@@ -1128,7 +1128,11 @@ takes the revision's views alone. Its specification adds two figures to the comp
 sustained workload's power (sign-off's ``power_mw`` at TT) at most 51.0 mW, 90% of run 023's 56.65 mW, and the
 workload's rate kept at 9.94 cycles a row. The standard cells' own share at full load must fall by 10% too,
 from 18.11 to at most 16.3 mW, and their idle power may not rise above run 023's 0.194 mW, since that part
-rests on the cell library and not on the SRAM model. ``make layout GRADE=gemv_compact_lp`` builds it under
+rests on the cell library and not on the SRAM model. Both standard-cell figures are the project's own
+measure (``scripts/idle_power.py`` on the final netlist with its extracted parasitics and the bench's
+workload and idle windows), which ``make checks`` holds to these bounds for this level. Sign-off's
+per-instance power of the same layout sums the standard cells to 18.01 mW, over a slightly different
+window, so the two figures are never mixed. ``make layout GRADE=gemv_compact_lp`` builds it under
 ``build/compact_lp`` from the compact derivative's patched RTL with one more patch (``eco/lp_rtl.patch``),
 and reads ``flow/settings_compact_lp.tcl``, which repeats the compact derivative's outline, macro, pin, grid
 and spare settings and adds its own clock tree settings.
@@ -1249,7 +1253,7 @@ cells, 28.24 mW of the SRAM models and 10.40 mW fixed. No change of the design m
 Three findings lead the plan:
 
 * The SRAM models charge 1.345 pJ at each clock edge, rising and falling, whatever the enable, so each
-  macro draws 3.0 mW while its clock runs. The banks' clocks pass 1,109 edges a microsecond, of which 901
+  macro draws 2.98 mW while its clock runs (2.69 pJ a cycle), and 0.15 mW more of leakage and data pins. The banks' clocks pass 1,109 edges a microsecond, of which 901
   carry an access (81%): each bank's gate opens whenever a lane asks for it, not only when it reads or
   writes. The reorder macro's two clock pins share the reorder unit's gate and pass 563 edges a
   microsecond each, for 113 reads and 113 writes.
@@ -1415,45 +1419,47 @@ Measures
    * - 1. Each bank macro's clock through its own gate, from the core clock, enabled by the macro's
        access (``access_valid``)
      - RTL
-     - 4.7 mW on the models (8 x 3.13 x 0.19), an estimate
-     - The enable is a register of the bank, one cycle ahead. The macro's clock comes one gate after the
-       core tree instead of after the bank's tree, some 40 ps earlier than its registers. Address to SRAM
-       had 575 ps of slack in run 023 and loses that; SRAM to read register (585 ps) gains it, and hold
-       into the macro's inputs gains it too.
+     - 4.5 mW on the models (8 x 208 idle edges a microsecond x 2.69 pJ), an estimate
+     - The enable is a register of the bank, one cycle ahead. The tree builder balances the gated macro
+       pin with the bank's registers, as it balanced the pin before, so the read pipeline (575 and 585 ps
+       of slack in run 023) keeps its timing.
      - 8 gates beside the macros, outside the hub
    * - 2. The reorder macro's read and write clocks through a gate each, enabled by ``read_valid`` and
        ``write_valid``
      - RTL
-     - 2.5 mW on the model (2 x 1.58 x 0.80), an estimate
-     - Both enables are registers of the reorder unit, a cycle ahead. No path of the result port passes
-       the new gates.
+     - 2.4 mW on the model (2 x 450 idle edges a microsecond x 2.69 pJ), an estimate
+     - Both enables are registers of the reorder unit, a cycle ahead. The read data launched by the gated
+       read clock reaches the result port's register (``r_data``) and the skid entry, as before through the
+       unit gate, so the port report covers it.
      - 2 gates beside the reorder macro
-   * - 3. Slice data held at zero outside ACT beats: 128 AND cells behind ``beat_data``, enabled by
-       ``act_valid``, ahead of the slice flops
+   * - 3. Slice data held at zero outside ACT beats: 128 AND cells in the ingress unit behind
+       ``beat_data``, enabled by ``act_valid``, drive the slice's copy (``act_data``)
      - RTL
-     - 1.0 mW of flops and inverters, 0.2 mW of ``beat_data`` wire and buffers
-     - ``act_valid`` gains 128 loads and a buffer tree; the path to the slice flops gains one gate, in a
-       cycle with over 100 ps of slack at placement
-     - 128 cells (9 um2) near the ingress registers; the slice's data wires stop toggling across the hub
+     - 1.0 mW of slice flops and their inverters, 0.2 mW of wire from the band into the hub
+     - ``act_valid`` gains 128 loads and a buffer tree in the band; the path to the slice flops gains one
+       gate, in a cycle with over 100 ps of slack at placement
+     - 128 cells (11 um2) in the band beside the ``beat_data`` registers, outside the hub; the slice's data
+       wires stop toggling across the hub
    * - 4. Larger sink clusters at the leaf level of the clock tree
      - Layout
      - 0.3 to 0.6 mW of leaf buffers, to be measured at the tree stage
      - Skew is held by the same 30 ps bound; the port registers' window stays within the port budgets
      - Fewer, larger leaf buffers
-   * - 5. Routed hold round at the compact derivative's margins, with the macros' earlier clock
-     - Layout
-     - Fewer hold buffers at the macro inputs (611 today, 0.14 mW)
-     - Hold margin unchanged (15 ps)
-     -
 
 Measures 1 and 2 are RTL changes because the clock pins are the macros' and only the RTL chooses what
 gates them. Measure 3 is an RTL change because synthesis removes a plain ``act_valid ? beat_data : 0`` as
 redundant (the flops load only while ``act_valid`` is high): the first trial's netlist had no isolation at
 all. The patch therefore instantiates the kit's AND cells in a wrapper (``gemv_isolate``), as it does the
-clock gates, and synthesis keeps instantiated cells. Taken together, the estimates give about 7.2 mW on the
-models and 1.5 to 1.9 mW of standard cells, so ``power_mw`` should land near 47.6 mW and the standard
-cells near 16.3 mW. The standard-cell target is the tight one, and measures 4 and 5 are judged at the
-clock tree stage and global route with the placed netlist's own power on the workload.
+clock gates, and synthesis keeps instantiated cells unless nothing reads them. The cells stand in the
+ingress unit, so the placer keeps them in the band beside ``beat_data``; in the slice unit they fell in
+the hub, where the band-to-hub wires kept toggling and the hub gained 16 gcell edges over capacity.
+
+New costs come with the measures: ten clock gates whose clock pins toggle every cycle (about 0.01 mW),
+the AND cells' inputs on the toggling ``beat_data`` nets, and the ``act_valid`` buffer tree. Taken
+together, the estimates give 6.9 mW on the models and 1.5 to 1.8 mW of standard cells, so ``power_mw``
+should land near 48 mW and the standard cells near 16.4 mW, at the target. The standard-cell target is
+the tight one, and measure 4 is judged at the clock tree stage with the placed netlist's own power on
+the workload.
 
 Ruled out: swapping flops or clock buffers to RVT (their clock-pin energy is only 3 to 5% lower, and
 leakage is 0.05 mW of standard cells at TT); gating ``u_ingress.held_data`` (the skid buffer behind the
@@ -1466,7 +1472,7 @@ Function and proof
 The patch changes no register and no port. The SRAM models do nothing at an edge with their enable low,
 and the new gates pass exactly the edges with the enable high, so the macros see the same accesses.
 Every new gate's enable is, by the RTL's text, the macro's own enable before the ``~scan_en`` term, and a
-subset of the unit gate that clocked the macro before (``access_valid`` is a term of ``bank_active``,
+term of the unit gate's enable that clocked the macro before (``access_valid`` is a term of ``bank_active``,
 ``read_valid`` and ``write_valid`` of ``rob_active``), so no edge with an access is lost. The AND cells
 change the slice's data only in cycles when it does not load.
 
@@ -1482,16 +1488,20 @@ Timing, hold, scan and reset
 * Enables at SS. Each macro gate's enable is a register clocked by the same core clock and sits within
   about 20 um of the macro, so the enable path is one wire against a cycle less the gate's early clock.
   The AND cells' ``act_valid`` is an ingress register.
-* Hold on the gated branches. A macro gate's clock is earlier than the registers that launch into the
-  macro, which helps hold there. Data out of the macro to the read registers keeps the macro's 0.22 ns
-  clock-to-output, against the read registers' later clock.
+* Hold on the new gated branches. The tree builder balances each macro pin behind its gate with the
+  unit's registers, so hold into the macro is as before (about five buffers an input at FF), and data out
+  of the macro to the read registers keeps the macro's 0.22 ns clock-to-output.
 * Scan. The new gates have ``scan_en`` as their test enable, as every other gate does, so in shift mode
   the macros' clocks run and their enables are held low by the wrappers. No flop moves from one gate to
   another, so the chains and their order come from the same stitching.
 * Reset. The macros hold no state that reset sets. In reset the bank and reorder registers that feed the
-  new enables are reset through their own gates, which reset opens, so the macro gates close at the first
-  edge of reset and stay closed until an access.
-* IR drop. The revision draws less, so the drop can only fall from run 023's 1.22%.
-* Congestion at the hub. The 128 AND cells and their ``act_valid`` tree are new, but the slice's data
-  wires already cross the hub in the compact derivative. The macro gates lie outside it. The table of the
-  run record compares the global-route congestion with run 023's.
+  new enables are reset through their own gates, which reset opens. An access already registered when
+  reset starts completes at the first edge, as in the compact derivative, and the gates stay closed after
+  it until the next access.
+* IR drop. The IR analysis charges the macros at the specification's fixed figures, so the SRAM models'
+  saving does not reach it, and the new cells sit in two places (the band and beside the macros). The
+  standard cells draw less in total, and sign-off's IR check measures the drop against run 023's 1.22%.
+* Congestion at the hub. The revision adds no cell to the hub: the AND cells and their ``act_valid``
+  tree stand in the band, and the macro gates beside the macros. The slice's data wires cross the hub as
+  in the compact derivative, toggling only on ACT beats. The run record compares the global-route
+  congestion with run 023's.

@@ -83,6 +83,42 @@ case "$1" in
     grep -E "Verdict|difference" verdict.txt | tail -3
     exit $status
     ;;
+  against)
+    # This level's synthesis against another level's RTL ($2 is that level's
+    # synthesis folder). The macros' clock pins, which this level gates
+    # differently on purpose, are tied to the clock port on both sides, so that
+    # every register, port and other macro pin is compared.
+    golden_dir=$(realpath "$2")
+    work=$(realpath -m "$4")
+    rm -rf "$work"
+    mkdir -p "$work/in"
+    cp "$golden_dir/reference/ref.v" "$golden_dir/reference/ref.v.boxes" "$work/in/"
+    cp -r "$syn_dir/stages" "$work/in/stages"
+    strip_scan_outputs "$(realpath "$3")" "$work/in/net.v"
+    for side in ref.v net.v; do
+      python3 - "$work/in/$side" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+count = 0
+def tie(match):
+    global count
+    body, moved = re.subn(r'\.(clk|rclk|wclk)\(([^()]*)\)', lambda pin: '.%s(clk)' % pin.group(1), match.group(0))
+    count += moved
+    return body
+text = re.sub(r'\n\s*(fakeram7_256x32|fakeregfile_64x64)\s+\S+\s*\(.*?\);', tie, text, flags=re.S)
+if count != 10:
+    sys.exit('against: %d macro clock pins in %s, not 10' % (count, path))
+open(path, 'w').write(text)
+print('%s: %d macro clock pins tied to clk' % (path, count))
+PY
+    done
+    write_job "$work"
+    cd "$work"
+    eqcheck --config job.yaml > verdict.txt 2>&1 && status=0 || status=$?
+    grep -E "Verdict|difference" verdict.txt | tail -3
+    exit $status
+    ;;
   selftest)
     # The buffer in front of r_valid becomes an inverter; only exit 1 (a
     # difference found) counts as a pass of the self-test.

@@ -33,3 +33,9 @@ define run_equivalence_selftest
 	$(CURDIR)/tools/equivalence.sh selftest $(1) $(EQ_DIR)/selftest > $(EQ_DIR)/selftest.log 2>&1 || { cat $(EQ_DIR)/selftest.log; exit 1; }
 	@tail -2 $(EQ_DIR)/selftest.log
 endef
+
+# run_equivalence_against SYN_DIR: this level's synthesis against the RTL of the level built in SYN_DIR
+define run_equivalence_against
+	$(TIMED) $(EQ_DIR)/against_time.txt $(CURDIR)/tools/equivalence.sh against $(1) $(NETLIST) $(EQ_DIR)/against > $(EQ_DIR)/against.log 2>&1 || { cat $(EQ_DIR)/against.log; exit 1; }
+	@cat $(EQ_DIR)/against.log
+endef

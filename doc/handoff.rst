@@ -590,8 +590,13 @@ Clock insertion delay to the registers is 302.0 ps at SS, 219.1 ps at TT and 173
 
 The hand-off views are ``build/compact/handoff/`` (``make handoff GRADE=gemv_compact``): ``gemv_compact.gds``,
 ``.lef``, ``_SS.lib``, ``_FF.lib``, ``.v``, ``_SS.spef``, ``_FF.spef``, ``_func.sdc``, ``_shift.sdc``,
-``_scan_chains.txt`` and ``_spares.txt``. The layout picture is ``doc/gemv_compact_layout.png`` and the
-congestion map at global route ``doc/gemv_compact_congestion.png``.
+``_scan_chains.txt`` and ``_spares.txt``. The congestion map at global route is
+``doc/gemv_compact_congestion.png``.
+
+.. figure:: gemv_compact_units.png
+   :width: 80%
+
+   The compact derivative by unit at placement, with the nine macros outlined and named (run 023).
 
 Compare points left to random runs
 ----------------------------------

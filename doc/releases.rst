@@ -25,10 +25,10 @@ five were repeated, each ending in SIGNOFF PASS (run 024, ``runs/024-release-1.5
 through placement, its proof and its early run (18 steps in 269 s from a clean checkout), and the README
 names releases by commit.
 
-.. figure:: gemv_compact_layout.png
-   :width: 70%
+.. figure:: gemv_compact_units.png
+   :width: 80%
 
-   The compact derivative, routed (run 023)
+   The compact derivative by unit, with the macros outlined (run 023)
 
 Release 1.4: ECO 2
 ------------------

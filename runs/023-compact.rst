@@ -37,10 +37,11 @@ The clock tree stage cut the core gate's enable off from the reset tree:
 Routing took 4.1 ps of hold from the direct scan hops (15.0 to 10.9 ps at FF), and the routed round, which
 in this grade repairs every path under the 15 ps margin, added hold buffers on them and routed them again.
 
-.. figure:: ../doc/gemv_compact_layout.png
-   :width: 60%
+.. figure:: ../doc/gemv_compact_units.png
+   :width: 80%
 
-   Routed layout (``make doc-picture GRADE=gemv_compact``).
+   Cells by unit at placement, with the nine macros outlined and named (``make doc-picture
+   GRADE=gemv_compact``, which also writes the small routed picture ``doc/gemv_compact_layout.png``).
 
 .. figure:: ../doc/gemv_compact_congestion.png
    :width: 60%

@@ -27,8 +27,12 @@ puts "clock gates moved to LVT: $lvt_gates"
 # stage, and buffers and balances every branch behind the gates. The SRAM clock
 # pins are balanced with the registers of their bank or reorder unit, so they
 # need no tree of their own.
+# A grade may add options, such as larger sink clusters for fewer leaf buffers.
 run_hook clock_tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 
 # ROOT GATE ENABLES
 # The tree builder moves a root gate from its sinks' side to the root, but not
@@ -162,6 +166,42 @@ set before [stage_slack_lines tree]
 # routed wires.
 run_hook cts_repair
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# VT RECOVERY
+# Where a grade sets a margin, every LVT flop and logic cell whose pins all
+# keep that much setup slack takes its RVT twin, which leaks about a tenth as
+# much and switches a little cheaper. The slower flops also need fewer hold
+# buffers. Clock gates and the tree stay LVT, so the tree keeps its balance.
+if {[info exists vt_recovery_margin]} {
+  set swapped 0
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {![regexp {^(\w+)_ASAP7_75t_L$} $master -> base] || [string match ICG* $base]
+        || [regexp {^(clkbuf|clkload|spare_)} $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {[$inst isDoNotTouch] || $twin eq "NULL"} {
+      continue
+    }
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < 1e9 && $worst > $vt_recovery_margin} {
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  puts "vt recovery: $swapped cells moved to RVT"
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

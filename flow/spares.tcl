@@ -393,20 +393,27 @@ foreach centre $centres {
   set half [expr {([llength $cells] + 1) / 2}]
   set widths(0) [lmap cell [lrange $cells 0 [expr {$half - 1}]] {[[lindex $cell 1] getMaster] getWidth}]
   set widths(1) [lmap cell [lrange $cells $half end] {[[lindex $cell 1] getMaster] getWidth}]
+  # Where a macro or the core edge leaves the two rows too short, the pair
+  # moves up or down a pair at a time.
   set base_row [expr {round(($cy * $dbu - $row_origin) / double($row_height)) - 1}]
-  set base_y [expr {$row_origin + $base_row * $row_height}]
   set wide [expr {max([lsum $widths(0)], [lsum $widths(1)])}]
   set wanted [expr {round(($cx * $dbu - $wide / 2.0 - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
   set places {}
-  for {set step 0} {$step < 100 && $places eq ""} {incr step} {
-    foreach sign {1 -1} {
-      set left [expr {$wanted + $sign * $step * $site_width}]
-      set lower [pack_row $base_y $left $widths(0)]
-      set upper [pack_row [expr {$base_y + $row_height}] $left $widths(1)]
-      if {$lower ne "" && $upper ne ""} {
-        set places [concat $lower $upper]
-        break
+  foreach rows {0 2 -2 4 -4 6 -6} {
+    set base_y [expr {$row_origin + ($base_row + $rows) * $row_height}]
+    for {set step 0} {$step < 100 && $places eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set left [expr {$wanted + $sign * $step * $site_width}]
+        set lower [pack_row $base_y $left $widths(0)]
+        set upper [pack_row [expr {$base_y + $row_height}] $left $widths(1)]
+        if {$lower ne "" && $upper ne ""} {
+          set places [concat $lower $upper]
+          break
+        }
       }
+    }
+    if {$places ne ""} {
+      break
     }
   }
   if {$places eq ""} {

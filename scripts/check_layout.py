@@ -55,6 +55,8 @@ def read_def(path):
     design["units"] = units
     die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     design["die"] = [v / units for v in die]
+    design["die_dbu"] = die
+    design["pin_shapes"] = {}
 
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
     for statement in section.split(";"):
@@ -78,6 +80,11 @@ def read_def(path):
             layer.group(1) if layer else None,
             (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
         )
+        shape = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if shape and place:
+            x, y = int(place.group(2)), int(place.group(3))
+            box = [int(value) for value in shape.group(2, 3, 4, 5)]
+            design["pin_shapes"][plain(words[1])] = (shape.group(1), (x + box[0], y + box[1], x + box[2], y + box[3]))
 
     section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
     for statement in section.split(";"):
@@ -356,7 +363,35 @@ def check_chains(check, design, resets, chain_count):
     check.expect(not missing, "every scan flop on a chain", f"{len(missing)} off any chain, e.g. {sorted(missing)[:3]}")
 
 
-def run_checks(design, settings, record, sizes, resets, released=None):
+def read_frozen(path):
+    """Die and pin shapes of the level whose place this one takes, in database units."""
+    text = open(path).read()
+    die = re.search(r"set\s+frozen_die\s+\{([^}]*)\}", text)
+    if not die:
+        raise SystemExit(f"check_layout: no frozen_die in {path}")
+    pins = {}
+    for name, layer, box in re.findall(r"\{\{(\S+)\}\s+(\S+)\s+(-?\d+ -?\d+ -?\d+ -?\d+)\s+\w+\}", text):
+        pins[name] = (layer, tuple(int(value) for value in box.split()))
+    if not pins:
+        raise SystemExit(f"check_layout: no pins in {path}")
+    return [int(value) for value in die.group(1).split()], pins
+
+
+def check_frozen(check, design, frozen):
+    die, pins = frozen
+    check.expect(design["die_dbu"] == die, "frozen die",
+                 f"die {design['die_dbu']} against {die} (database units)")
+    missing = sorted(set(pins) - set(design["pin_shapes"]))
+    extra = sorted(set(design["pin_shapes"]) - set(pins))
+    check.expect(not missing and not extra, "frozen pins present",
+                 f"{len(missing)} missing (such as {missing[:2]}), {len(extra)} added (such as {extra[:2]})")
+    moved = [name for name in sorted(pins) if name in design["pin_shapes"] and design["pin_shapes"][name] != pins[name]]
+    check.expect(not moved, "frozen pin shapes",
+                 f"{len(moved)} pins differ in layer or box, such as "
+                 + ", ".join(f"{name} {design['pin_shapes'][name]} against {pins[name]}" for name in moved[:2]))
+
+
+def run_checks(design, settings, record, sizes, resets, released=None, frozen=None):
     check = Checker()
     margin = float(settings["core_margin"])
     core = (margin, margin, design["die"][2] - margin, design["die"][3] - margin)
@@ -365,6 +400,8 @@ def run_checks(design, settings, record, sizes, resets, released=None):
     check_pins(check, design, settings, record, core)
     if released is not None:
         check_pin_order(check, design, released)
+    if frozen is not None:
+        check_frozen(check, design, frozen)
     check_chains(check, design, resets, int(settings["scan_chains"]))
     return check
 
@@ -377,7 +414,7 @@ def main():
     parser.add_argument("--resets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--self-test", action="store_true",
-                        help="move one west pin to the east edge, then widen the core (for a derivative also take the next 1.3:1 die, swap two west pins and move one to another layer), and expect the check to fail on each")
+                        help="move one west pin to the east edge, then widen the core (for a derivative also take the next 1.3:1 die, swap two west pins and move one to another layer; for a level held to another's die and pins also move one pin a track and widen the die), and expect the check to fail on each")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -387,6 +424,9 @@ def main():
     released = None
     if "pin_order_file" in settings:
         released = released_order(os.path.join(os.path.dirname(args.settings[-1]), settings["pin_order_file"]))
+    frozen = None
+    if "frozen_pins_file" in settings:
+        frozen = read_frozen(os.path.join(os.path.dirname(args.settings[-1]), settings["frozen_pins_file"]))
     record = json.load(open(args.floorplan))
     sizes = read_lef_sizes(args.lef)
     resets = {line.strip() for line in open(args.resets) if line.strip()}
@@ -395,7 +435,7 @@ def main():
         port = sorted(p for p in design["pins"] if p.startswith("w_data"))[0]
         layer, (x, y) = design["pins"][port]
         design["pins"][port] = (layer, (design["die"][2], y))
-        check = run_checks(design, settings, record, sizes, resets, released)
+        check = run_checks(design, settings, record, sizes, resets, released, frozen)
         if not any(fault.startswith("pin sides") for fault in check.faults):
             print(f"self-test: {port} moved to the east edge was not caught")
             return 1
@@ -406,7 +446,7 @@ def main():
         # one site wider than the frozen outline
         design = read_def(args.def_file)
         wider = dict(record, core_width_um=record["core_width_um"] + 0.054)
-        check = run_checks(design, settings, wider, sizes, resets, released)
+        check = run_checks(design, settings, wider, sizes, resets, released, frozen)
         if not any(fault.startswith("frozen outline") for fault in check.faults):
             print("self-test: a core one site wider than the frozen outline was not caught")
             return 1
@@ -419,7 +459,7 @@ def main():
             design = read_def(args.def_file)
             design["die"][2] += 0.324
             design["die"][3] += 0.270
-            check = run_checks(design, settings, record, sizes, resets, released)
+            check = run_checks(design, settings, record, sizes, resets, released, frozen)
             if not any(fault.startswith("die area") for fault in check.faults):
                 print("self-test: the next 1.3:1 die over the derivative's was not caught")
                 return 1
@@ -430,7 +470,7 @@ def main():
             west = [entry.split(":")[0] for entry in released["west"]]
             first, second = design["pins"][west[0]], design["pins"][west[1]]
             design["pins"][west[0]], design["pins"][west[1]] = second, first
-            check = run_checks(design, settings, record, sizes, resets, released)
+            check = run_checks(design, settings, record, sizes, resets, released, frozen)
             if not any(fault.startswith("pin order west") for fault in check.faults):
                 print(f"self-test: {west[0]} and {west[1]} swapped were not caught")
                 return 1
@@ -440,16 +480,38 @@ def main():
             design = read_def(args.def_file)
             moved = next(port for port in west if design["pins"][port][0] == "M6")
             design["pins"][moved] = ("M4", design["pins"][moved][1])
-            check = run_checks(design, settings, record, sizes, resets, released)
+            check = run_checks(design, settings, record, sizes, resets, released, frozen)
             if not any(fault.startswith("pin order west") for fault in check.faults):
                 print(f"self-test: {moved} moved from M6 to M4 was not caught")
                 return 1
             print(f"self-test: {moved} moved from M6 to M4 is caught:")
             for fault in check.faults:
                 print(f"  FAIL {fault}")
+        if frozen is not None:
+            # one pin a track along its edge, then a die one site wider, against the frozen level
+            design = read_def(args.def_file)
+            port = sorted(p for p in design["pin_shapes"] if p.startswith("r_data"))[0]
+            layer, box = design["pin_shapes"][port]
+            design["pin_shapes"][port] = (layer, (box[0], box[1] + 48, box[2], box[3] + 48))
+            check = run_checks(design, settings, record, sizes, resets, released, frozen)
+            if not any(fault.startswith("frozen pin shapes") for fault in check.faults):
+                print(f"self-test: {port} moved by a track was not caught")
+                return 1
+            print(f"self-test: {port} moved by a track is caught:")
+            for fault in check.faults:
+                print(f"  FAIL {fault}")
+            design = read_def(args.def_file)
+            design["die_dbu"] = design["die_dbu"][:2] + [design["die_dbu"][2] + 54, design["die_dbu"][3]]
+            check = run_checks(design, settings, record, sizes, resets, released, frozen)
+            if not any(fault.startswith("frozen die") for fault in check.faults):
+                print("self-test: a die one site wider than the frozen level's was not caught")
+                return 1
+            print("self-test: a die one site wider than the frozen level's is caught:")
+            for fault in check.faults:
+                print(f"  FAIL {fault}")
         return 0
 
-    check = run_checks(design, settings, record, sizes, resets, released)
+    check = run_checks(design, settings, record, sizes, resets, released, frozen)
     for fault in check.faults:
         print(f"FAIL {fault}")
     print(f"layout check: {len(check.passed)} passed, {len(check.faults)} failed ({args.def_file})")

@@ -37,7 +37,7 @@ xprop-placed:
 # IDLE POWER
 idle-power:
 	$(PYTHON) scripts/idle_power.py --design $(DESIGN_JSON) --netlist $(CHECKS_PLACED).v --def $(CHECKS_PLACED).def \
-	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --out $(CHECKS_DIR)/power --jobs $(CHECKS_THREADS)
+	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) $(POWER_LIMITS) --out $(CHECKS_DIR)/power --jobs $(CHECKS_THREADS)
 
 # FAULTY INPUTS
 checks-selftest:

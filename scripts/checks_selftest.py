@@ -29,6 +29,7 @@ def main():
     placed_v = arguments.placed + '.v'
     placed_def = arguments.placed + '.def'
     full_vcd = os.path.join(arguments.power_dir, 'full.vcd')
+    idle_vcd = os.path.join(arguments.power_dir, 'idle.vcd')
     simulator = ['--simulator', arguments.simulator]
 
     # CASES
@@ -67,6 +68,12 @@ def main():
          script('idle_power.py') + ['--netlist', placed_v, '--def', placed_def, '--windows',
                                     '%s,%s' % (full_vcd, full_vcd), '--out', os.path.join(arguments.out, 'power')],
          'idle_power_ratio FAIL: idle 100.00%'),
+        ('standard-cell bound below the full load',
+         None,
+         script('idle_power.py') + ['--netlist', placed_v, '--def', placed_def, '--windows',
+                                    '%s,%s' % (full_vcd, idle_vcd), '--full-limit-mw', '0.5',
+                                    '--out', os.path.join(arguments.out, 'power_bound')],
+         'idle_power_ratio FAIL: full load'),
         ('idle_power_ratio, netlist missing',
          None,
          script('idle_power.py') + ['--netlist', bad('missing.v'), '--out', os.path.join(arguments.out, 'power')],

@@ -94,6 +94,8 @@ def main():
     parser.add_argument('--macro-models', default='macros/*.v')
     parser.add_argument('--out', default='build/checks/power')
     parser.add_argument('--limit-pct', type=float, default=15.0)
+    parser.add_argument('--full-limit-mw', type=float, help='bound on the standard cells at full load')
+    parser.add_argument('--idle-limit-mw', type=float, help='bound on the standard cells in idle')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=1800, help='seconds for each step')
     parser.add_argument('--full-window', default='0,idle_start_ns',
@@ -134,10 +136,24 @@ def main():
         fail('no standard-cell power at full load')
     ratio = 100.0 * cell_power(idle) / cell_power(full)
     estimate = '' if parasitics == 'extracted' else ', estimate'
+    print('FIGURE standard_cell_full_mw %.4f' % (1e3 * cell_power(full)))
+    print('FIGURE standard_cell_idle_mw %.4f' % (1e3 * cell_power(idle)))
     print('FIGURE idle_power_ratio_pct %.2f' % ratio)
+    if arguments.full_limit_mw is not None and 1e3 * cell_power(full) > arguments.full_limit_mw:
+        fail('full load %.4f mW of standard cells%s, above %g mW'
+             % (1e3 * cell_power(full), estimate, arguments.full_limit_mw))
+    if arguments.idle_limit_mw is not None and 1e3 * cell_power(idle) > arguments.idle_limit_mw:
+        fail('idle %.4f mW of standard cells%s, above %g mW'
+             % (1e3 * cell_power(idle), estimate, arguments.idle_limit_mw))
     if ratio > arguments.limit_pct:
         fail('idle %.2f%% of full load%s, above %.0f%%' % (ratio, estimate, arguments.limit_pct))
-    print('idle_power_ratio PASS: idle %.2f%% of full load%s, at most %.0f%%' % (ratio, estimate, arguments.limit_pct))
+    bounds = ''
+    if arguments.full_limit_mw is not None:
+        bounds += ', full load at most %g mW' % arguments.full_limit_mw
+    if arguments.idle_limit_mw is not None:
+        bounds += ', idle at most %g mW' % arguments.idle_limit_mw
+    print('idle_power_ratio PASS: idle %.2f%% of full load%s, at most %.0f%%%s'
+          % (ratio, estimate, arguments.limit_pct, bounds))
 
 
 def cell_power(groups):

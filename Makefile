@@ -633,7 +633,7 @@ endif
 
 signoff-checks:
 	$(MAKE) vt-mix scan-shift xprop-placed idle-power checks-selftest $(if $(SPARE_STAGE),spares) $(if $(METAL_ECO),mask-layers) \
-	  CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
+	  $(if $(REVISION_OF),equivalence-revision) CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
 
 # The layer comparison finds a shape added to one layer of a copy, and fails on
 # a file that it cannot read.

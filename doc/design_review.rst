@@ -637,7 +637,7 @@ with ``+seed=N``.
        apart. ``scripts/idle_power.py`` takes ``--full-limit-mw 16.3`` and ``--idle-limit-mw 0.194`` for this
        level in ``make checks``, and its self-test sees a bound below the full load fail. The clock tree
        measure is set in ``flow/settings_compact_lp.tcl`` once the trials at global route have measured it.
-     - ``make checks`` (``idle-power``), ``checks-selftest``, runs 025a to 025e
+     - ``make checks`` (``idle-power``), ``checks-selftest``, runs 025a to 025j
    * - 100
      - The plan said the macros' gated clocks would arrive about 40 ps before their registers, helping hold
        into the macros. The tree builder balances each gated macro pin with its unit's registers, and in

@@ -438,3 +438,31 @@ The chains of the compact derivative (run 023):
    * - 5
      - 1,162
      - same polarity
+
+Low-power revision
+------------------
+
+The low-power revision (``gemv_compact_lp``) has the compact derivative's function, ports and budgets and
+draws less: 47.8 mW in the sustained workload at TT against 56.7 mW (sign-off's ``power_mw``; 6.9 mW of
+the difference lies in the SRAM models and is an estimate, see the plan). A top that took the compact
+derivative takes it by swapping the views alone:
+
+* the outline and every pin are the compact derivative's. ``scripts/compare_lef.py`` on the two LEFs
+  (run 025) gives ``compare_lef PASS: outline and pins equal; obstructions differ on 10 of 13 layers``: the
+  die of 153.846 x 119.340 um, the 217 signal pins on their layers and places, and the VDD and VSS straps
+  on M9 are equal, and the routing obstructions on M2 to M7 and the implant layers differ. Sign-off's
+  ``frozen`` table (``outline``, ``pins``, ``ports`` against the compact derivative's ``final.def``) and
+  ``check-layout`` hold the same;
+* the clock insertion delay to the registers is 299.3 ps at SS, 216.1 ps at TT and 170.1 ps at FF
+  (compact 302.0, 219.1 and 173.1 ps), 2.7 to 3.0 ps earlier. The Liberty views carry it, so a top that
+  re-times with the new views needs no change of its own tree for this block;
+* the scan chains keep their number, lengths and polarities (0, 1, 2, 6 and 7 of 1,164 flops, 3 and 4 of
+  1,165 inverted, 5 of 1,162), but the order of the flops within them is new, so test patterns come from
+  ``gemv_compact_lp_scan_chains.txt``;
+* the static IR drop from the M9 pins, with the SRAM power of the specification, is 0.75% on the worst
+  rail (compact 1.22%).
+
+Inside the block, each SRAM's clock runs only in the cycles that access it, so a top that probes the
+macros' clock pins sees gated clocks. The result stream, the reset rules and the scan ports behave as in
+the compact derivative, and the project's proof compares the revision's synthesis with the compact
+derivative's RTL at every register and port (``make equivalence-revision``).

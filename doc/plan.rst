@@ -1440,11 +1440,17 @@ Measures
        gate, in a cycle with over 100 ps of slack at placement
      - 128 cells (11 um2) in the band beside the ``beat_data`` registers, outside the hub; the slice's data
        wires stop toggling across the hub
-   * - 4. Larger sink clusters at the leaf level of the clock tree
+   * - 4. Larger sink clusters at the leaf level of the clock tree (a looser slew target at the leaves)
      - Layout
      - 0.3 to 0.6 mW of leaf buffers, to be measured at the tree stage
      - Skew is held by the same 30 ps bound; the port registers' window stays within the port budgets
      - Fewer, larger leaf buffers
+   * - 5. Vt recovery: LVT flops and logic with 60 ps of setup slack after the tree's repair take their RVT
+       twins (added after the review, from trial 025j)
+     - Layout
+     - Leakage of the flops (0.027 mW in idle) and a few percent of their internal power
+     - Setup repair runs again after the swap; the slower flops need fewer hold buffers
+     - None; the twins have the same footprint
 
 Measures 1 and 2 are RTL changes because the clock pins are the macros' and only the RTL chooses what
 gates them. Measure 3 is an RTL change because synthesis removes a plain ``act_valid ? beat_data : 0`` as
@@ -1505,3 +1511,45 @@ Timing, hold, scan and reset
   tree stand in the band, and the macro gates beside the macros. The slice's data wires cross the hub as
   in the compact derivative, toggling only on ACT beats. The run record compares the global-route
   congestion with run 023's.
+
+Trials and result
+~~~~~~~~~~~~~~~~~
+
+Ten trials to global route (run 025) judged the measures with the placed netlist's own power on the
+workload. The slice isolation first disappeared in synthesis (025a) and then, in the slice unit, pushed
+the arbiters out of the hub (025b, -48.2 ps); in the ingress unit it kept run 023's timing (025c). Leaves
+at 60 ps took 310 clock buffers away (025d), and Vt recovery took 0.26 mW more and halved the hold buffers
+(025j). Power recovery by repair changed nothing, a non-default rule on the whole tree and the router's
+own power options cost tracks and timing, and a lower hold margin was left out to keep the compact
+derivative's margin. The layout of run 025 (measures 1 to 5) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Run 023
+     - Run 025
+   * - ``power_mw`` (sign-off)
+     - at most 51.0 mW
+     - 56.65 mW
+     - 47.79 mW
+   * - Standard cells, full load (own)
+     - at most 16.3 mW
+     - 18.11 mW
+     - 16.19 mW
+   * - Standard cells, idle (own)
+     - at most 0.194 mW
+     - 0.194 mW
+     - 0.193 mW
+   * - Cycles per row
+     - at most 9.94
+     - 9.94
+     - 9.94
+
+The idle figure meets its bound by 1.2 uW. Idle power is the ungated root of the tree (the buffers that
+reach ``u_reset``'s per-unit reset registers across the die) and leakage: Vt recovery took 0.019 mW of
+leakage away, and the root, which the tree builder drew with more buffers at 60 ps, added about as much.
+Of the 8.86 mW saved in ``power_mw``, 6.91 mW lie in the SRAM models and are an estimate (see above);
+1.95 mW are standard cells (1.92 mW in the project's own measure).

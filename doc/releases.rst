@@ -4,6 +4,12 @@ Releases
 Each release names the commit whose clean checkout rebuilt its layouts and passed sign-off. The
 figures of every level are in the README's table and in the hand-off report.
 
+A release is made in a fresh clone of its commit that stands beside the lock, in the same place as the
+working checkout, so that every whole sign-off run judges ``lock``. In a clone elsewhere the check reads
+as not applicable, which is no pass: release 1.5's first whole runs did so, and run 024 records it. In the
+clone, the new level runs ``make signoff GRADE=X`` and ``signoff run signoff/X.toml --release``, and
+every released level is rebuilt with ``make gds`` and its ``final.def`` compared with the recorded sum.
+
 Release 1.5: compact derivative
 -------------------------------
 

@@ -33,3 +33,14 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 022b,2026-12-24,uncommitted,global route (flow timing),-0.7,-0.7,31.4,0,-,8200,-,compact derivative second trial: smaller ROB region and the enable cut off from the reset tree before repair; rst_n out of the five worst (022-compact-floorplan-trials.rst)
 023,2026-12-24,2b63009,sign-off (whole),19.7,0.0,14.6,0,0,8299,51376,compact derivative first full layout: die 18360 um2 (79.65%); SIGNOFF PASS with record; own checks pass; IR 1.22%; loop +48.2 ps (023-compact.rst)
 024,2026-12-24,49017ac,sign-off (whole and release),19.7,0.0,14.6,0,0,8299,51376,release 1.5 from a clean checkout: all six layouts rebuilt to their final.def; gemv_compact whole and --release SIGNOFF PASS with own checks; whole runs and own checks of gemv_b gemv_fast gemv_eco1 gemv gemv_b_eco2 SIGNOFF PASS (024-release-1.5.rst)
+025a,2026-12-24,uncommitted,global route (flow timing),-0.9,-,-,0,-,-,-,low-power trial: macro clock gates; the slice isolation written as a choice was removed by synthesis; standard cells 16.48 mW at global route against 16.63 for run 023's layout; SRAM models 20.98 against 27.98 mW (025-compact-lp.rst)
+025b,2026-12-24,uncommitted,global route (flow timing),-48.2,-89.5,31.9,0,-,-,-,low-power trial: isolation as AND cells in the slice unit fell in the hub; bank 1's arbitration path -48.2 ps; 27 gcell edges over capacity; standard cells 15.22 mW (025-compact-lp.rst)
+025c,2026-12-24,uncommitted,global route (flow timing),-1.7,-3.3,31.3,0,-,-,-,low-power trial: AND cells in the ingress unit (band); standard cells 15.28 mW; idle 0.175 mW in a longer ungated root (025-compact-lp.rst)
+025d,2026-12-24,uncommitted,global route (flow timing),17.4,0.0,33.2,0,-,-,-,low-power trial: 025c with leaves at 60 ps slew; 798 clock buffers against 1108; standard cells 15.01 mW (025-compact-lp.rst)
+025e,2026-12-24,uncommitted,global route (flow timing),-4.9,-4.9,28.7,0,-,-,-,low-power trial: leaves at 80 ps; 645 clock buffers; repair spent 0.34 mW more in logic; standard cells 15.09 mW (025-compact-lp.rst)
+025f,2026-12-24,uncommitted,global route (flow timing),16.0,0.0,33.3,0,-,-,-,low-power trial: 025d with power recovery after the tree's repair; no cell changed; 15.02 mW (025-compact-lp.rst)
+025g,2026-12-24,uncommitted,global route (flow timing),11.7,0.0,27.8,0,-,-,-,low-power trial: 025d with a non-default rule on the whole tree; 61 gcell edges over capacity; 15.14 mW (025-compact-lp.rst)
+025h,2026-12-24,uncommitted,global route (flow timing),5.6,0.0,25.1,0,-,-,-,low-power trial: 025d with an 8 ps hold margin; 1517 fewer hold buffers; 14.83 mW; not used (025-compact-lp.rst)
+025i,2026-12-24,uncommitted,global route (flow timing),-39.0,-60.9,31.1,0,-,-,-,low-power trial: 025d with the router's own power options; -39.0 ps and 38 gcell edges; its activity file could not be read for power; not used (025-compact-lp.rst)
+025j,2026-12-24,uncommitted,global route (flow timing),4.5,0.0,37.0,0,-,-,-,low-power trial: 025d with Vt recovery at 60 ps (12382 cells to RVT); 2751 hold buffers at the tree; standard cells 14.75 mW and idle 0.144 mW (025-compact-lp.rst)
+025,2026-12-24,307c4ce,sign-off (whole),31.7,0.0,15.6,0,0,8133,49403,low-power revision first full layout: power_mw 47.79 (023: 56.65); own standard cells 16.19 mW full load and 0.193 mW idle; IR 0.75%; loop +81.6 ps; all checks but record passed before --record (025-compact-lp.rst)

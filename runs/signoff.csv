@@ -84,6 +84,23 @@ gemv_compact,setup_slack_ns,0.019736
 gemv_compact,synth_cells,38150
 gemv_compact,timed_endpoints,49531
 gemv_compact,wire_length_um,560848
+gemv_compact_lp,bench_cycles_per_row,9.94
+gemv_compact_lp,bench_idle_end_ns,11187
+gemv_compact_lp,bench_idle_start_ns,9401
+gemv_compact_lp,bench_load_end_ns,9320
+gemv_compact_lp,bench_load_start_ns,647
+gemv_compact_lp,cell_area_um2,8132.55
+gemv_compact_lp,core_area_um2,17198.5
+gemv_compact_lp,die_area_um2,18360
+gemv_compact_lp,excepted_endpoints,0
+gemv_compact_lp,exceptions,1
+gemv_compact_lp,hold_slack_ns,0.01563
+gemv_compact_lp,period_ns,0.893
+gemv_compact_lp,power_mw,47.7867
+gemv_compact_lp,setup_slack_ns,0.031732
+gemv_compact_lp,synth_cells,38448
+gemv_compact_lp,timed_endpoints,49561
+gemv_compact_lp,wire_length_um,563287
 gemv_eco1,bench_cycles_per_row,9.94
 gemv_eco1,bench_idle_end_ns,11187
 gemv_eco1,bench_idle_start_ns,9401

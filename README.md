@@ -12,32 +12,36 @@ The macro comes in five levels in one outline and pin set: `gemv` (the released 
 released layout), `gemv_b` (revision B, ECO 1 built afresh with 88 modules of spare cells) and
 `gemv_b_eco2` (ECO 2, a sequence bit on `r_data[47]`, made on revision B in metal alone). A sixth,
 `gemv_compact`, is the compact derivative: the function of ECO 2 with revision B's spare modules, laid out
-afresh in 80% of the die area, with the released pins in their order.
+afresh in 80% of the die area, with the released pins in their order. A seventh, `gemv_compact_lp`, is its
+low-power revision: the same function, die, pins and power pins, with each SRAM's clock gated by its
+accesses, the activation slice's inputs held still outside ACT beats, a leaner clock tree and RVT cells
+where slack allows, for 16% less power in the sustained workload.
 
 <img src="doc/gemv_layout.png" width="480" alt="Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east">
 
 ## Targets and results
 
-| Item | Target | gemv | gemv_fast | ECO 1 | Revision B | ECO 2 | Compact |
-|---|---|---|---|---|---|---|---|
-| Run | | 011 | 012 | 014 | 016 | 020 | 023 |
-| Setup slack, SS / TT / FF (ps) | met at 893 ps, 5% OCV | +14.3 / +130.1 / +192.2 | +29.4 / +136.9 / +186.4 | +12.8 / +130.6 / +191.9 | +20.6 / +133.9 / +192.0 | +20.6 / +134.7 / +192.7 | +19.7 / +141.0 / +198.2 |
-| Hold slack, FF / SS (ps) | met, 8 ps uncertainty | +10.5 / +24.9 | +12.6 / +32.3 | +10.5 / +24.8 | +10.0 / +25.7 | +10.0 / +25.7 | +14.6 / +33.5 |
-| Shift setup, SS (ps) | 200 MHz | +1,902.7 | +2,052.7 | +1,901.5 | +2,053.0 | +2,052.2 | +1,925.7 |
-| Port skew, func SS (ps) | within 44.65 | 15.4 | 16.8 | 16.0 | 11.9 | 11.9 | 13.2 |
-| Cycles per row, workload / worst | at most 12 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 |
-| Routed cells (taps and fill aside) | about 48,000 | 49,481 | 49,411 | 49,524 | 50,945 | 50,945 | 51,376 |
-| Die (um2) | 1.3:1; compact at most 18,440 | 23,051 | 23,051 | 23,051 | 23,051 | 23,051 | 18,360 |
-| Starting / routed utilization | 46% start | 46.0% / 51.7% | 46.2% / 51.3% | 46.0% / 51.7% | 46.0% / 52.5% | 46.0% / 52.5% | 58.2% / 66.5% |
-| Router violations, DRC, LVS shorts and opens | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| SLVT share | at most 25% | 0% | 7.57% | 0% | 0% | 0% | 0% |
-| Static IR drop, VDD / VSS | at most 3% | 0.89% / 0.87% | 0.95% / 0.93% | 0.89% / 0.87% | 0.89% / 0.87% | 0.89% / 0.87% | 1.15% / 1.22% |
-| Power, sustained workload (mW) | 1.2 mW a bank, 0.8 mW ROB for IR | 56.2 | 60.1 | 56.2 | 56.9 | 56.9 | 56.7 |
-| Idle power of the standard cells | at most 15% of full load | 1.29% | 1.75% | 1.29% | 1.29% | 1.29% | 1.07% |
-| Scan chains, flops a chain | full scan | 8, 1,154-1,155 | 8, 1,153-1,156 | 8, 1,154-1,155 | 8, 1,164-1,167 | 8, 1,164-1,167 | 8, 1,162-1,165 |
-| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% | 100% |
-| Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
-| Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 |
+| Item | Target | gemv | gemv_fast | ECO 1 | Revision B | ECO 2 | Compact | Compact LP |
+|---|---|---|---|---|---|---|---|---|
+| Run | | 011 | 012 | 014 | 016 | 020 | 023 | 025 |
+| Setup slack, SS / TT / FF (ps) | met at 893 ps, 5% OCV | +14.3 / +130.1 / +192.2 | +29.4 / +136.9 / +186.4 | +12.8 / +130.6 / +191.9 | +20.6 / +133.9 / +192.0 | +20.6 / +134.7 / +192.7 | +19.7 / +141.0 / +198.2 | +31.7 / +141.6 / +199.7 |
+| Hold slack, FF / SS (ps) | met, 8 ps uncertainty | +10.5 / +24.9 | +12.6 / +32.3 | +10.5 / +24.8 | +10.0 / +25.7 | +10.0 / +25.7 | +14.6 / +33.5 | +15.6 / +36.8 |
+| Shift setup, SS (ps) | 200 MHz | +1,902.7 | +2,052.7 | +1,901.5 | +2,053.0 | +2,052.2 | +1,925.7 | +1,971.0 |
+| Port skew, func SS (ps) | within 44.65 | 15.4 | 16.8 | 16.0 | 11.9 | 11.9 | 13.2 | 24.1 |
+| Cycles per row, workload / worst | at most 12 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 |
+| Routed cells (taps and fill aside) | about 48,000 | 49,481 | 49,411 | 49,524 | 50,945 | 50,945 | 51,376 | 49,403 |
+| Die (um2) | 1.3:1; compact at most 18,440 | 23,051 | 23,051 | 23,051 | 23,051 | 23,051 | 18,360 | 18,360 |
+| Starting / routed utilization | 46% start | 46.0% / 51.7% | 46.2% / 51.3% | 46.0% / 51.7% | 46.0% / 52.5% | 46.0% / 52.5% | 58.2% / 66.5% | 58.2% / 65.0% |
+| Router violations, DRC, LVS shorts and opens | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| SLVT share | at most 25% | 0% | 7.57% | 0% | 0% | 0% | 0% | 0% |
+| Static IR drop, VDD / VSS | at most 3% | 0.89% / 0.87% | 0.95% / 0.93% | 0.89% / 0.87% | 0.89% / 0.87% | 0.89% / 0.87% | 1.15% / 1.22% | X / 0.75% |
+| Power, sustained workload (mW) | 1.2 mW a bank, 0.8 mW ROB for IR; LP at most 51.0 | 56.2 | 60.1 | 56.2 | 56.9 | 56.9 | 56.7 | 47.8 |
+| Idle power of the standard cells | at most 15% of full load | 1.29% | 1.75% | 1.29% | 1.29% | 1.29% | 1.07% | 1.19% |
+| Standard cells, full load / idle (mW) | LP at most 16.3 / 0.194 | | | | | | 18.11 / 0.194 | 16.19 / 0.193 |
+| Scan chains, flops a chain | full scan | 8, 1,154-1,155 | 8, 1,153-1,156 | 8, 1,154-1,155 | 8, 1,164-1,167 | 8, 1,164-1,167 | 8, 1,162-1,165 | 8, 1,162-1,165 |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% | 100% | 100% |
+| Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
+| Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | X |
 
 Each column is the layout from `make layout`, its whole sign-off run (SIGNOFF PASS) and the project's own
 checks on the routed layout (`make signoff-checks`). The columns come from runs 011 (commit `9e548a1`), 012
@@ -131,7 +135,7 @@ each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$F
 ## Where things are
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | the RTL, one module per file; `LANES` is set in `gemv_pkg` |
 | `eco/` | ECO 1's and ECO 2's patches of the RTL, bench and model (the compact derivative builds both), ECO 1's targets and ECO 2's used spares |
 | `macros/` | behavioural models of the two SRAM macros |

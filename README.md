@@ -34,14 +34,14 @@ where slack allows, for 16% less power in the sustained workload.
 | Starting / routed utilization | 46% start | 46.0% / 51.7% | 46.2% / 51.3% | 46.0% / 51.7% | 46.0% / 52.5% | 46.0% / 52.5% | 58.2% / 66.5% | 58.2% / 65.0% |
 | Router violations, DRC, LVS shorts and opens | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
 | SLVT share | at most 25% | 0% | 7.57% | 0% | 0% | 0% | 0% | 0% |
-| Static IR drop, VDD / VSS | at most 3% | 0.89% / 0.87% | 0.95% / 0.93% | 0.89% / 0.87% | 0.89% / 0.87% | 0.89% / 0.87% | 1.15% / 1.22% | X / 0.75% |
+| Static IR drop, VDD / VSS | at most 3% | 0.89% / 0.87% | 0.95% / 0.93% | 0.89% / 0.87% | 0.89% / 0.87% | 0.89% / 0.87% | 1.15% / 1.22% | 0.69% / 0.75% |
 | Power, sustained workload (mW) | 1.2 mW a bank, 0.8 mW ROB for IR; LP at most 51.0 | 56.2 | 60.1 | 56.2 | 56.9 | 56.9 | 56.7 | 47.8 |
 | Idle power of the standard cells | at most 15% of full load | 1.29% | 1.75% | 1.29% | 1.29% | 1.29% | 1.07% | 1.19% |
 | Standard cells, full load / idle (mW) | LP at most 16.3 / 0.194 | | | | | | 18.11 / 0.194 | 16.19 / 0.193 |
 | Scan chains, flops a chain | full scan | 8, 1,154-1,155 | 8, 1,153-1,156 | 8, 1,154-1,155 | 8, 1,164-1,167 | 8, 1,164-1,167 | 8, 1,162-1,165 | 8, 1,162-1,165 |
 | Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% | 100% | 100% |
 | Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
-| Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | X |
+| Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | 18.6 |
 
 Each column is the layout from `make layout`, its whole sign-off run (SIGNOFF PASS) and the project's own
 checks on the routed layout (`make signoff-checks`). The columns come from runs 011 (commit `9e548a1`), 012
@@ -135,7 +135,7 @@ each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$F
 ## Where things are
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/` | the RTL, one module per file; `LANES` is set in `gemv_pkg` |
 | `eco/` | ECO 1's and ECO 2's patches of the RTL, bench and model (the compact derivative builds both), ECO 1's targets and ECO 2's used spares |
 | `macros/` | behavioural models of the two SRAM macros |

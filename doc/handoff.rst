@@ -598,6 +598,201 @@ The hand-off views are ``build/compact/handoff/`` (``make handoff GRADE=gemv_com
 
    The compact derivative by unit at placement, with the nine macros outlined and named (run 023).
 
+Low-power revision
+------------------
+
+The low-power revision (``gemv_compact_lp``) is the compact derivative's function with the power patch
+(``eco/lp_rtl.patch``: each SRAM's clock gated by its accesses, the slice's data held at zero outside ACT
+beats), laid out afresh in the compact derivative's die and pins with leaves of the clock tree at 60 ps and
+Vt recovery at 60 ps. Its figures come from run 025: ``make layout GRADE=gemv_compact_lp`` (``final.def``
+sha256 ``46c6164b...``), its whole sign-off run with ``--record`` (SIGNOFF PASS, 29 passed) and ``make
+signoff-checks GRADE=gemv_compact_lp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` (893 ps)
+     - +31.7
+     - +141.6
+     - +199.7
+   * - hold, ``func``
+     - +36.8
+     - +25.4
+     - +15.6
+   * - setup, ``shift`` (5 ns)
+     - +1,971.0
+     - +2,294.3
+     - +2,465.2
+
+* Setup, ``func``, SS: ``r_ready`` into the result register ``u_rob.r_data[6]``, +31.7 ps, within the
+  port's 445 ps budget. The arbitration loop has +81.6 ps over 72.9 um of wire and the activation word
+  select +43.5 ps (``scripts/loop_paths.tcl``, routed, SS; compact +48.2 and +21.1 ps).
+* Hold, FF: ``u_dispatch.pending[24]`` to ``u_dispatch.owner[133]``, +15.6 ps.
+* Clock insertion delay to the registers is 299.3 ps at SS, 216.1 ps at TT and 170.1 ps at FF, with 41.8 ps
+  of skew and 46.3 ps of clock slew (leaves at 60 ps). The port registers lie within 24.1 ps of their mean
+  arrival at SS, against 44.65 ps allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run 025
+   * - Outline and pins
+     - the compact derivative's: die 153.846 x 119.340 um, 217 signal pins and the M9 straps equal in place
+       and layer (sign-off's ``frozen`` against its ``final.def``; ``check-layout``); 65.0% routed
+   * - Total power, sustained workload
+     - 47.79 mW at TT (compact 56.65 mW); 31.73 mW of it in the SRAM macros, of which 10.40 mW are the
+       specification's fixed figures and 21.33 mW the models (an estimate)
+   * - Standard cells (own measure)
+     - 16.19 mW at full load, 0.193 mW idle, idle ratio 1.19% (compact 18.11 mW, 0.194 mW, 1.07%)
+   * - Energy per row
+     - 424 pJ (compact 503 pJ)
+   * - Static IR drop
+     - VDD 0.69%, VSS 0.75% (5.23 mV)
+   * - Cells
+     - 49,403 routed (taps and fill aside), 962 of them spares; 38,448 after synthesis; 798 clock buffers,
+       737 clock gates, 4,844 hold buffers; 12,382 cells moved to RVT by Vt recovery, 0% SLVT
+   * - Wire
+     - 563,287 um, 0 router violations
+   * - Spare cells
+     - 74 whole modules; every logic cell within 18.603 um of one (limit 19.7 um)
+   * - Scan
+     - 8 chains of 1,162 to 1,165 flops; the shift simulation passes through every chain
+   * - DRC and LVS
+     - 0 violations; 0 shorts, 0 opens
+   * - Equivalence
+     - sign-off's ``equiv``: routed netlist equal to the synthesis of the patched RTL. The project's jobs:
+       placed and routed netlists equal to the patched RTL, and the revision's synthesis equal to the
+       compact derivative's RTL with the macro clock pins tied to the clock (``make equivalence-revision``)
+   * - Bench, coverage, mutants
+     - ECO 2's bench on the patched RTL and in ``gatesim`` on the routed netlist; 100% of lines and
+       branches; 28 of 30 and 19 of 20 caught, the same three survivors as the compact derivative (a test
+       enable held at 1, which only keeps a gate open; the dispatcher's serve mask; the idle term of the
+       input gate)
+
+Power of the workload by unit (sign-off's per-instance power, TT, mW, ``scripts/power_by_unit.py``; the
+macro column holds the SRAM models without the specification's fixed 10.40 mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Clock buffers
+     - Logic
+     - Repair buffers
+     - Macros
+     - Total
+   * - Banks (8)
+     - 0.843
+     - 0.239
+     - 0.308
+     - 0.252
+     - 0.827
+     - 20.587
+     - 23.056
+   * - Lanes (8)
+     - 2.207
+     - 0.611
+     - 0.928
+     - 1.800
+     - 0.297
+     -
+     - 5.843
+   * - Ingress
+     - 0.933
+     - 0.087
+     - 0.000
+     - 0.245
+     - 0.408
+     -
+     - 1.673
+   * - Activation slice and word select
+     - 0.441
+     - 0.108
+     - 0.170
+     - 0.611
+     - 0.291
+     -
+     - 1.621
+   * - Crossbar and top level
+     -
+     -
+     -
+     - 0.654
+     - 0.848
+     -
+     - 1.501
+   * - Power and reset (core tree)
+     - 0.037
+     - 0.011
+     - 1.064
+     - 0.001
+     -
+     -
+     - 1.112
+   * - Reorder buffer
+     - 0.179
+     - 0.018
+     - 0.041
+     - 0.035
+     - 0.020
+     - 0.744
+     - 1.036
+   * - Dispatcher
+     - 0.551
+     - 0.059
+     - 0.247
+     - 0.067
+     - 0.027
+     -
+     - 0.952
+   * - Ports and other
+     -
+     -
+     - 0.118
+     -
+     - 0.368
+     -
+     - 0.486
+   * - Spare modules
+     - 0.104
+     -
+     -
+     - 0.001
+     -
+     -
+     - 0.105
+   * - All
+     - 5.296
+     - 1.134
+     - 2.876
+     - 3.664
+     - 3.086
+     - 21.331
+     - 37.387
+
+The banks' clocks now pass 901 edges a microsecond, one for each access, and the reorder macro's 113 a
+pin, against 1,109 and 563 in the compact derivative. The slice flops draw 0.44 mW in place of 1.34 mW.
+
+The hand-off views are ``build/compact_lp/handoff/`` (``make handoff GRADE=gemv_compact_lp``):
+``gemv_compact_lp.gds``, ``.lef``, ``_SS.lib``, ``_FF.lib``, ``.v``, ``_SS.spef``, ``_FF.spef``,
+``_func.sdc``, ``_shift.sdc``, ``_scan_chains.txt`` and ``_spares.txt``. The congestion map at global
+route is ``doc/gemv_compact_lp_congestion.png``.
+
+.. figure:: gemv_compact_lp_units.png
+   :width: 80%
+
+   The low-power revision by unit at placement, with the nine macros outlined and named (run 025).
+
 Compare points left to random runs
 ----------------------------------
 

@@ -110,7 +110,9 @@ self-test, the early sign-off run on the placed DEF, and the Vt, scan shift and 
 `gemv_fast` it runs the bench at 833 ps, the flow through placement with `check-layout`, the proof of its
 placed netlist, its early sign-off run and its Vt count. The compact derivative does the same on its
 patched RTL and in its own outline, with `check-layout` taught its die bound and the released pin order
-and layers. For ECO 1, revision B and ECO 2 it applies each level's patches to a copy of the sources and
+and layers, and so does the low-power revision, with `check-layout` holding it to the compact derivative's
+die and pin shapes (`flow/pins_compact.tcl`, written from the compact derivative's layout by `make
+pin-places-compact`). For ECO 1, revision B and ECO 2 it applies each level's patches to a copy of the sources and
 runs the lock, design and bench checks on the patched RTL. The levels run side by side with thread counts
 fixed in the Makefile; a failing step does not stop the others, and the last line counts the 18 steps.
 From a clean checkout it took 269 s on the 15-core machine (commit `17c9108`, run 023).
@@ -119,12 +121,15 @@ From a clean checkout it took 269 s on the 15-core machine (commit `17c9108`, ru
 Liberty for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order; revision B, ECO 2 and
 the compact derivative add the spare list, ECO 2 the list of mask layers that differ from revision B), runs
 the whole sign-off command and then the project's own checks on the routed layout. Build folders are
-`build/` (`gemv`), `build/fast/`, `build/eco1/`, `build/revb/`, `build/eco2/` and `build/compact/`;
-`make signoff` with no grade runs all six in turn. ECO 1 builds the released layout first, and ECO 2 builds
+`build/` (`gemv`), `build/fast/`, `build/eco1/`, `build/revb/`, `build/eco2/`, `build/compact/` and
+`build/compact_lp/`; `make signoff` with no grade runs all seven in turn. The low-power revision's sign-off
+compares its outline and pins with the compact derivative's layout, which it needs built, and its own
+checks hold its standard cells to 16.3 mW at full load and 0.194 mW idle and prove its synthesis equal to
+the compact derivative's RTL (`make equivalence-revision`). ECO 1 builds the released layout first, and ECO 2 builds
 revision B's; the compact derivative's sign-off compares its pin order with the released layout, which it
 needs built. Stages (`make syn floorplan pdn gpl place cts grt route eco gds handoff`) save their databases
 and rerun only when the content of their inputs changes. The released layouts were built with 4 threads
-(`NUM_THREADS=4`, the default), the compact derivative's with 8, and the ECO levels build their start with
+(`NUM_THREADS=4`, the default), the compact derivative's with 8, the low-power revision's with 6, and the ECO levels build their start with
 4 whatever they are given.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
@@ -137,11 +142,11 @@ each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$F
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `LANES` is set in `gemv_pkg` |
-| `eco/` | ECO 1's and ECO 2's patches of the RTL, bench and model (the compact derivative builds both), ECO 1's targets and ECO 2's used spares |
+| `eco/` | ECO 1's and ECO 2's patches of the RTL, bench and model (the compact derivative builds both), the low-power revision's patch of the RTL, ECO 1's targets and ECO 2's used spares |
 | `macros/` | behavioural models of the two SRAM macros |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | layout scripts, one a stage; shared settings and those of the 1.2 GHz grade, revision B and the compact derivative |
+| `flow/` | layout scripts, one a stage; shared settings and those of the 1.2 GHz grade, revision B, the compact derivative and its low-power revision |
 | `tools/` | tool bindings, synthesis script and versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration of each level, locked limits, pending list |

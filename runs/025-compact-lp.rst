@@ -136,6 +136,10 @@ What the trials showed:
 * 025b: the instantiated AND cells survived synthesis, and the standard cells fell by 1.26 mW more. The
   cells carried the slice unit's name, so the floorplan held them in the hub, where they displaced the
   arbiters: bank 1's arbitration path missed by 48.2 ps and the hub's gcell edges over capacity rose to 27.
+* 025c first stopped in the spare stage (``spares: no free sites for module 43 near (8.235, 73.035) um``):
+  the AND cells had moved the band's logic, and with it a cover point, next to the west edge, where the
+  two rows of a module had no room within 100 sites. The stage now moves the pair of rows up or down a
+  pair at a time before it gives up; levels whose modules fit in the first pair place them as before.
 * 025c: with the cells in the ingress unit they stand in the band beside ``beat_data``, and timing came back
   to run 023's (-1.7 against +0.7 ps). The idle figure rose to 0.175 mW, all of it in the ungated root of
   the tree (the buffers that reach ``u_reset``'s per-unit reset registers across the die), which the tree
@@ -228,11 +232,14 @@ Against the compact derivative
      - 66.5%
      - 65.0%
    * - Setup, SS (worst path)
-     - +19.7 ps (``stage_epoch[3]`` to ``epoch_rows[18]``)
-     - +31.7 ps
-   * - Hold, FF
-     - +14.6 ps
-     - +15.6 ps
+     - +19.7 ps (``gen_lane[0].u_lane.stage_epoch[3]`` to ``u_dispatch.epoch_rows[18]``)
+     - +31.7 ps (``r_ready`` to ``u_rob.r_data[6]``)
+   * - Hold, FF (worst path)
+     - +14.6 ps (``u_ingress.held_data[121]`` to ``held_data[178]``)
+     - +15.6 ps (``u_dispatch.pending[24]`` to ``u_dispatch.owner[133]``)
+   * - Port registers' spread about their mean, SS
+     - 13.2 ps
+     - 24.1 ps (within 44.65 ps)
    * - Arbitration loop, routed SS
      - +48.2 ps, 117.0 um
      - +81.6 ps, 72.9 um
@@ -271,3 +278,19 @@ Measured saving of each measure against its estimate (the measures of the plan):
    * - Vt recovery (added after the plan's review, trial 025j)
      - not in the plan
      - 0.26 mW at full load and 0.019 mW in idle at global route
+
+Own checks and proofs of the routed layout: Vt mix 0% SLVT of 49,403 cells; 8 chains of 1,162 to 1,165
+flops with the shift simulation through each; the four-state run; spares 74 whole modules, reach 18.603 um
+(module 43, at the west edge, is the farthest); the checks' self-tests
+each failed on their bad input, the new standard-cell bound included; the routed netlist proved equal to
+the patched RTL (26 s) and the synthesis to the compact derivative's RTL. That last job, run first
+without tying the macro clock pins, found the ten pins different (``Found difference for PO:
+gen_bank[0].u_bank.u_sram.u_macro.clk``, exit 1), which is the change on purpose; with the pins tied it
+ends EQUIVALENT. Sign-off's mutants drew the same
+three survivors as in run 023 (a clock gate's test enable held at 1, the dispatcher's serve mask, the
+input gate's idle term); none lies in the new logic.
+
+Left open: the idle figure meets its bound by 1.2 uW, because the ungated root of the tree, drawn with
+more buffers at the 60 ps leaf target, takes back what Vt recovery saved in leakage. The saving in the
+SRAM models rests on typical-only models that charge every clock edge, so on silicon the gates would save
+far less of it (plan, Low-power revision).

@@ -891,10 +891,14 @@ def self_test(design, cells, plan, modules, report, reach, used, expected):
     listed = set(used) if expected is None else expected
     trials = []
 
+    # Every module within reach of the farthest cell goes, since a cover may reach
+    # a cell from more than its nearest module.
     worst, module = reach["worst"]
-    removed = set(modules[module].values())
-    trials.append(("module %02d removed, the nearest to %s (%.3f um)"
-                   % (module, reach["names"][worst], reach["best"][worst]),
+    close = sorted(index for index, row in reach["distances"].items() if row[worst] <= plan["reach"])
+    removed = set(name for index in close for name in modules[index].values())
+    trials.append(("modules %s removed, every one within %.1f um of %s (nearest %02d at %.3f um)"
+                   % (", ".join("%02d" % index for index in close), plan["reach"], reach["names"][worst],
+                      module, reach["best"][worst]),
                    without_cells(design, removed), listed, "reach", None))
 
     gate = None

@@ -10,6 +10,37 @@ as not applicable, which is no pass: release 1.5's first whole runs did so, and 
 clone, the new level runs ``make signoff GRADE=X`` and ``signoff run signoff/X.toml --release``, and
 every released level is rebuilt with ``make gds`` and its ``final.def`` compared with the recorded sum.
 
+Release 1.6: low-power revision
+-------------------------------
+
+Release 1.6 is commit ``287f874``. It adds the low-power revision of the compact derivative,
+``GRADE=gemv_compact_lp``: the compact derivative's RTL with ``eco/lp_rtl.patch`` (each SRAM's clock gated
+by its accesses, the activation slice's data held at zero outside ACT beats by AND cells in the ingress
+unit), laid out afresh in the compact derivative's die, pins and grid with leaves of the clock tree at
+60 ps and Vt recovery at 60 ps. It draws 47.79 mW in the sustained workload against 56.65 mW, with the same
+rate, and its standard cells 16.19 mW at full load and 0.193 mW idle against 18.11 and 0.194 mW.
+``rtl/``, ``tb/``, ``model/`` and the released levels' settings are unchanged. The clock tree and spare
+stages gained an option and a fallback that the released levels do not reach.
+
+The release was built in a clone of commit ``862ac82`` beside the lock (``signoff lock``: LOCK PASS).
+There ``make layout GRADE=gemv_compact_lp NUM_THREADS=6`` rebuilt the layout to the same ``final.def`` as
+run 025 (``46c6164b...``), its whole sign-off run ended in SIGNOFF PASS with 30 checks (``lock`` and
+``record`` among them), and ``signoff run signoff/gemv_compact_lp.toml --release`` passed with 30 checks.
+The project's own checks then stopped at the spare check's self-test, whose copy without the module
+nearest the farthest cell was not caught, because this layout's cover reaches that cell from a second
+module. Commit ``287f874`` changes that self-test to remove every module within reach (and documents
+only); the clone was moved to it and the own checks passed there in full. From the same clone ``gemv``,
+``gemv_fast``, ``gemv_eco1``, ``gemv_b``, ``gemv_b_eco2`` and ``gemv_compact`` rebuilt to their recorded
+``final.def`` (``00b2467b...``, ``8bbafb87...``, ``0272ebf9...``, ``c331d570...``, ``aee6d789...``,
+``79612b3d...``), and the whole sign-off runs of all six were repeated, each ending in SIGNOFF PASS with
+``lock`` judged (run 026, ``runs/026-release-1.6.rst``). Their own checks were not repeated. ``make ci``
+adds the revision's bench, flow through placement, proof, early run and Vt count (23 steps).
+
+.. figure:: gemv_compact_lp_units.png
+   :width: 80%
+
+   The low-power revision by unit, with the macros outlined (run 025)
+
 Release 1.5: compact derivative
 -------------------------------
 

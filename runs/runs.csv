@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 025i,2026-12-24,uncommitted,global route (flow timing),-39.0,-60.9,31.1,0,-,-,-,low-power trial: 025d with the router's own power options; -39.0 ps and 38 gcell edges; its activity file could not be read for power; not used (025-compact-lp.rst)
 025j,2026-12-24,uncommitted,global route (flow timing),4.5,0.0,37.0,0,-,-,-,low-power trial: 025d with Vt recovery at 60 ps (12382 cells to RVT); 2751 hold buffers at the tree; standard cells 14.75 mW and idle 0.144 mW (025-compact-lp.rst)
 025,2026-12-24,307c4ce,sign-off (whole),31.7,0.0,15.6,0,0,8133,49403,low-power revision first full layout: power_mw 47.79 (023: 56.65); own standard cells 16.19 mW full load and 0.193 mW idle; IR 0.75%; loop +81.6 ps; all checks but record passed before --record (025-compact-lp.rst)
+026,2026-12-24,287f874,sign-off (whole and release),31.7,0.0,15.6,0,0,8133,49403,release 1.6 from a clone beside the lock: all seven layouts rebuilt to their final.def; gemv_compact_lp whole and --release SIGNOFF PASS with own checks after the spare self-test fix; whole runs of gemv gemv_fast gemv_eco1 gemv_b gemv_b_eco2 gemv_compact SIGNOFF PASS with lock (026-release-1.6.rst)

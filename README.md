@@ -45,7 +45,7 @@ where slack allows, for 16% less power in the sustained workload.
 
 Each column is the layout from `make layout`, its whole sign-off run (SIGNOFF PASS) and the project's own
 checks on the routed layout (`make signoff-checks`). The columns come from runs 011 (commit `9e548a1`), 012
-(`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`) and 023 (`2b63009`); the run records in `runs/`
+(`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`) and 025 (`307c4ce`); the run records in `runs/`
 and the hand-off report (`doc/handoff.rst`) give the paths behind each figure. Notes on the table:
 
 * The 1.2 GHz grade is timed at 833 ps, and its limits are the specification's for that grade.
@@ -54,7 +54,13 @@ and the hand-off report (`doc/handoff.rst`) give the paths behind each figure. N
   (`frozen` `pin_order`, and `check-layout`).
 * The compact derivative's start of 58.2% is above the 46% target: its die bound leaves a core of at most
   17,198.5 um2, and at 46% its cells and macros would need a die of about 23,062 um2 (plan, Compact
-  derivative). It is listed as not met for that cause.
+  derivative). It is listed as not met for that cause, and the low-power revision, held to the same die,
+  starts at the same 58.2%.
+* The low-power revision keeps the compact derivative's die, pins, power pins and ports (`frozen`
+  `outline`, `pins`, `ports`, and `check-layout`). Its power targets are the specification's `power_mw` of
+  at most 51.0 mW and the project's own bounds on the standard cells (16.3 mW at full load, 0.194 mW idle,
+  `make checks`). Of its 8.86 mW saving, 6.91 mW lie in the SRAM models, which charge every clock edge,
+  and are an estimate; a real macro would save far less of it (plan, Low-power revision).
 * Pin sides, signal layers (M1 to M7, M8 and M9 for power), the reset rules (`xprop` on the routed netlist)
   and the proof of each level's netlist are met on every level; the equivalence chain of each level is in
   `doc/handoff.rst`.
@@ -62,14 +68,17 @@ and the hand-off report (`doc/handoff.rst`) give the paths behind each figure. N
 
 ## Status
 
-Release 1.5 is commit `49017ac` (run 024). Its clean checkout rebuilt all six levels to their recorded
-`final.def`, the compact derivative's whole sign-off run, own checks and `--release` run ended in SIGNOFF
-PASS, and the whole sign-off runs and own checks of the five earlier levels were repeated, each ending in
-SIGNOFF PASS. Later commits change documents only. `doc/releases.rst` has the history.
+Release 1.6 is commit `287f874` (run 026). A clone beside the lock rebuilt all seven levels to their
+recorded `final.def`; the low-power revision's whole sign-off run and `--release` run ended in SIGNOFF PASS
+with its own checks, and the whole sign-off runs of the six earlier levels were repeated there, each ending
+in SIGNOFF PASS with `lock` judged (their own checks were not repeated). Later commits change documents
+only. `doc/releases.rst` has the history.
 
-Closed: every target in the table for every level, but the compact derivative's 46% start (notes above).
+Closed: every target in the table for every level, but the 46% start of the compact derivative and its
+low-power revision, which share one outline (notes above).
 Each level has a `--release` run that ended in SIGNOFF PASS (`gemv` run 011, `gemv_fast` run 013, ECO 1
-run 015, revision B run 017, ECO 2 run 021, the compact derivative run 024). RTL freeze is at commit
+run 015, revision B run 017, ECO 2 run 021, the compact derivative run 024, the low-power revision run
+026). RTL freeze is at commit
 `3120cda`; after it an RTL change is made only as an ECO patch in `eco/`, and `rtl/`, `tb/` and `model/`
 stay as released. `signoff/pending` is empty.
 
@@ -97,7 +106,10 @@ Open, listed rather than hidden:
   bit is never exercised by the bench; it is proved equal between RTL, synthesis and routed netlist, but a
   mutant that dropped it would survive. The sequence bit shows one lost or repeated word, not two
   (`doc/interface.rst`, Builds and bit 47).
-* The layouts of ECO 1, revision B, ECO 2 and the compact derivative's routing are not built in `make ci`;
+* The low-power revision's idle power meets its bound by 1.2 uW (0.1926 against 0.194 mW): the ungated
+  root of the clock tree, drawn with more buffers at the 60 ps leaf target, takes back what Vt recovery
+  saves in leakage (`runs/025-compact-lp.rst`).
+* The layouts of ECO 1, revision B, ECO 2 and the routing of the compact derivative and its low-power revision are not built in `make ci`;
   they run in `make signoff`.
 
 ## Building and testing
@@ -114,8 +126,8 @@ and layers, and so does the low-power revision, with `check-layout` holding it t
 die and pin shapes (`flow/pins_compact.tcl`, written from the compact derivative's layout by `make
 pin-places-compact`). For ECO 1, revision B and ECO 2 it applies each level's patches to a copy of the sources and
 runs the lock, design and bench checks on the patched RTL. The levels run side by side with thread counts
-fixed in the Makefile; a failing step does not stop the others, and the last line counts the 18 steps.
-From a clean checkout it took 269 s on the 15-core machine (commit `17c9108`, run 023).
+fixed in the Makefile; a failing step does not stop the others, and the last line counts the 23 steps.
+From a clean checkout it took 339 s on the 15-core machine (commit `307c4ce`, run 025).
 
 `make signoff GRADE=X` rebuilds level X from a clean checkout to GDS and the hand-off views (GDS, LEF,
 Liberty for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order; revision B, ECO 2 and

@@ -127,7 +127,7 @@ die and pin shapes (`flow/pins_compact.tcl`, written from the compact derivative
 pin-places-compact`). For ECO 1, revision B and ECO 2 it applies each level's patches to a copy of the sources and
 runs the lock, design and bench checks on the patched RTL. The levels run side by side with thread counts
 fixed in the Makefile; a failing step does not stop the others, and the last line counts the 23 steps.
-From a clean checkout it took 339 s on the 15-core machine (commit `307c4ce`, run 025).
+From a clean checkout it took 339 s on the 15-core machine (commit `95007cb`, run 025).
 
 `make signoff GRADE=X` rebuilds level X from a clean checkout to GDS and the hand-off views (GDS, LEF,
 Liberty for SS and FF, netlist, SPEF, an SDC for each mode and the scan chain order; revision B, ECO 2 and

@@ -212,6 +212,15 @@ or a fault ahead of the ROB's read port, since the parity is formed from the wor
    * - ``gemv_b_eco2``, ECO 2 on revision B (1.12 GHz, release 1.4)
      - sequence bit, n mod 2
      - even parity of the other 63 bits
+   * - ``gemv_compact``, the compact derivative (1.12 GHz, release 1.5)
+     - sequence bit, n mod 2
+     - even parity of the other 63 bits
+   * - ``gemv_compact_lp``, the low-power revision (1.12 GHz, release 1.6)
+     - sequence bit, n mod 2
+     - even parity of the other 63 bits
+   * - ``gemv_ras``, the parity-protected derivative (1.12 GHz, release 1.7)
+     - sequence bit, n mod 2, poisoned results counted like any other
+     - even parity of the other 63 bits, inverted in a poisoned result (see Parity-protected derivative)
 
 A receiver that checks parity counts the ones in each word it takes, and in the word held while
 ``r_valid`` is 0; an odd count is a fault on the way. A receiver of a build without the parity sees bit 46
@@ -255,6 +264,109 @@ What the bit shows and what it does not:
   results that reach the port.
 * It does not show flipped bits; bit 46 does, and it covers bit 47 too. A single flip of bit 47 alone shows
   twice: as odd parity, and as a sequence miss.
+
+Parity-protected derivative
+---------------------------
+
+``gemv_ras`` is the low-power revision (``gemv_compact_lp``, release 1.6) with parity on every stored
+word. The pins, the budgets, the outline, the fields of ``r_data``, the progress bounds and the throughput
+are those of the low-power revision. With no fault every result is the low-power revision's, bit for bit.
+
+Stored parity:
+
+* Each weight bank stores a 32-bit weight word with two parity bits: bit 32 makes bits 15:0 and bit 32 hold
+  an even number of ones, and bit 33 does the same for bits 31:16 and bit 33. They are formed from the word
+  on its way into the bank.
+* Each ROB entry stores the row's result (sum and row index), the row's poison flag and one parity bit
+  that makes the 48 stored bits hold an even number of ones. It is formed on the way into the ROB.
+* A weight word is checked each time a lane reads it, and an ROB entry when it is read for the output
+  buffer.
+
+A ROW is poisoned when any of its 32 weight words fails its check as the row reads it, or when its ROB
+entry fails its check. A poisoned ROW still gives exactly one result, in its place in the arrival order,
+with bit 46 inverted: its 64 bits hold an odd number of ones. No pin is added, and nothing else of the
+stream changes: the progress bounds, the credits and the CFG rules treat a poisoned result like any other.
+A CFG behind a poisoned result waits for its transfer as for any result.
+
+The fields of a poisoned result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - ``r_data`` bits
+     - Field
+     - In a poisoned result
+   * - 63:48
+     - tag
+     - holds: it is added after the ROB's read port
+   * - 47
+     - sequence
+     - holds: the n-th result after a reset carries n mod 2, poisoned or not, and the next result's
+       bit follows it
+   * - 46
+     - parity
+     - inverted: the XOR of all 64 bits is 1
+   * - 45:32
+     - row
+     - holds after a fault in a bank; after a fault in the ROB entry it is the row index as read, which
+       may be wrong
+   * - 31:0
+     - sum
+     - not to be trusted: after a fault in a bank it is the sum formed with the word as read, after a fault
+       in the ROB entry the sum as read
+
+The word is stable until its transfer like any other and is then held while ``r_valid`` is 0, so a
+receiver that checks the held word sees the odd count until the next result is offered. The next result
+is not affected: the flag belongs to one row and starts again with the next row's first word in the lane,
+and the next row that takes the slot writes a new entry with its own flag and parity.
+
+What the stored parity detects and what it does not:
+
+* It detects any odd number of flipped bits within one 16-bit half of a weight word and its parity bit,
+  in the bank macro or on the way from the bank to the lane's operand register, and any odd number of
+  flipped bits among the 48 stored bits of an ROB entry.
+* It does not detect an even number of flipped bits within one half of a weight word, or within an ROB
+  entry: two flips in one half of a word give a wrong sum with even parity. Flips in both halves of one
+  word, one in each, are detected.
+* A flip in a stored word that is written again before it is read poisons nothing, since the write
+  replaces the word and its parity.
+* It does not cover the activation slice registers, the lanes' accumulators, the products and the adder
+  tree, the banks' address and write-data registers (the parity is formed after them), the lanes'
+  request and result-hold registers, the ROB's write path ahead of its parity, or the output buffer's
+  flops. Bit 46 covers the path from the ROB's read port to the receiver as before.
+* It does not cover a word that is lost, repeated or out of order; bit 47 shows an odd number of lost or
+  repeated words.
+
+A receiver that checks parity counts the ones of each word it takes, as for the earlier builds: an odd
+count is now either a fault on the result wires or a poisoned row, and the receiver drops the sum and may
+send the ROW again. A receiver that does not check parity reads a poisoned result as a wrong sum, as it
+would read a fault in any earlier build.
+
+Where a row's data is stored
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This map is fixed for ``gemv_ras`` so that a bench can place a fault in a given word; it is not seen at the
+ports.
+
+* The n-th ROW accepted after a reset (n = 0, 1, 2, ...) takes slot n mod 64.
+* Word w of a ROW (w = 0 to 31) holds weights 4w to 4w+3, weight 4w+j in bits 8j+7:8j. It is stored in bank
+  (s + w) mod 8 at address 4s + (w div 8), for slot s, with its parity in bits 33:32.
+* The ROB entry of slot s is at address s: sum in bits 31:0, row index in 45:32, poison flag in 46, parity in
+  47. Bits 63:48 are written 0 and never read.
+
+Fault injection in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The behavioural models of the derivative's macros take fault requests from a package, ``gemv_fault``, that
+a bench imports; the RTL and the netlists do not see it, so the same request reaches a macro in the RTL and
+in the synthesized and routed netlists. Targets 0 to 7 are the weight banks, target 8 (``ROB_TARGET``) is
+the ROB. A bench sets ``address[t]`` and ``mask[t]`` and then ``pending[t]``; the model inverts the stored
+bits under the mask in the word at that address at its next clock edge, before that edge's own access, then
+clears ``pending[t]`` and counts the request in ``taken[t]``. A bank's clock runs only in cycles that access
+it, so a request waits for the bank's next access; a write to the same address at that edge replaces the
+flipped word. The ROB takes a request at its read port's next edge and keeps the flip until the entry is
+written again.
 
 Activation used by a row
 ------------------------

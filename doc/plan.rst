@@ -1553,3 +1553,122 @@ reach ``u_reset``'s per-unit reset registers across the die) and leakage: Vt rec
 leakage away, and the root, which the tree builder drew with more buffers at 60 ps, added about as much.
 Of the 8.86 mW saved in ``power_mw``, 6.91 mW lie in the SRAM models and are an estimate (see above);
 1.95 mW are standard cells (1.92 mW in the project's own measure).
+
+Parity-protected derivative
+---------------------------
+
+``gemv_ras`` is the low-power revision with parity on every stored word, so that a flipped bit in a weight
+bank or in an ROB entry no longer reaches the receiver as a well-formed result. It drops into the
+low-power revision's place: the same die, pins, power pins and ports, the same rate (9.94 cycles a row),
+the same one-cycle arbitration loop and five-cycle bound from grant to operand register, and ``power_mw``
+within the same 51.0 mW ceiling. The eight banks become the kit's ``fakeram7_256x34`` (the same 256 words
+and timing arcs, 8.93 um wide against 8.36 um). ``make layout GRADE=gemv_ras`` builds it under ``build/ras``
+from the low-power revision's patched RTL with one more patch (``eco/ras_rtl.patch``), and reads
+``flow/settings_ras.tcl``, which repeats the low-power revision's settings with the new bank macro. The
+interface specification's section "Parity-protected derivative" gives the function at the ports.
+
+Parity and poison
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Place
+     - What it does
+     - Cost (estimate)
+   * - Bank wrapper, write
+     - two 16-input XOR trees form bits 33:32 from the bank's write-data register on its way to the
+       macro, after the register, so no flop is added
+     - 8 x 30 XOR2
+   * - Bank read register and crossbar
+     - the read register and each lane's crossbar output carry 34 bits instead of 32
+     - 16 flops, 8 x 2 bits of AND-OR
+   * - Lane operand register
+     - holds the two parity bits beside the weight word
+     - 16 flops
+   * - Lane product stage (checker)
+     - ``product_poison`` is set when a half and its parity bit hold an odd number of ones, beside the
+       multipliers, from the operand register
+     - 8 x 33 XOR2 and OR, 8 flops
+   * - Lane adder tree, accumulator, result hold
+     - ``tree_poison``, ``row_poison`` (restarts at the row's first word, beside the accumulator) and
+       ``hold_poison`` (loaded with the sum) carry the row's flag to the ROB
+     - 24 flops, 8 gates
+   * - ROB completion and write
+     - the winner select carries the flag as bit 46 of the entry; the macro's bit 47 is the even parity of
+       bits 46:0, formed from the write register
+     - 1 flop, 46 XOR2, 8 AND-OR
+   * - ROB read
+     - ``read_error`` is the XOR of the 48 stored bits; the flag or the error inverts bit 46 inside the
+       parity tree that already forms it
+     - 47 XOR2, one OR, one XOR level
+
+The estimate is 65 flops and about 700 gates, 1.6% of the low-power revision's cells. Synthesis of the
+patched RTL gives 39,099 cells against 38,457 (642 more), 9,303 flops against 9,238 (65 more) and
+7,086 um2 against 6,984 um2 of cell area (102 um2 more).
+
+The check sits in the product stage on purpose. Checking at the bank's read register or behind the
+crossbar would put an XOR tree in the path from the SRAM to the operand register, which is the five-cycle
+path's last stage. In the product stage the checker starts at the operand register, as the multipliers
+do, and its five or six levels lie far below their 18 to 19. The grant loop (request, arbiter, grant,
+next request) sees none of it. At the ROB the error and the flag join the existing 63-input parity tree
+of bit 46, one XOR level deeper, on the path from the ROB macro's read data to the skid entry and the
+output register.
+
+Cases that the design must get right, and how it does:
+
+* The last word of a row: its check reaches ``tree_poison`` with ``tree_last``, and ``hold_poison`` is
+  loaded from ``row_poison_next``, which includes that word, at the same edge as ``hold_sum``.
+* A result held in a lane while the ROB's write port serves another lane: the flag is a bit of the hold
+  register and waits with the sum until ``hold_taken``; the winner select carries it with the row.
+* A slot reused after a poisoned row: the next ROW writes new words with new parity into its banks, and
+  its result writes a new entry with its own flag and parity. The lane's flag restarts at the next row's
+  first word.
+* A stolen row: a lane that takes another lane's row reads the same words and checks each itself, so the
+  flag follows the lane that computes the row.
+* A reset in mid-traffic: the poison flops are data flops, qualified like the sums by ``tree_valid``,
+  ``tree_first`` and ``hold_valid``, which reset clears; the ROB's valid bits are cleared, so a poisoned
+  entry left in the ROB is never read, and the output register is cleared. The first result after the
+  reset is poisoned only by its own words.
+* A CFG behind a poisoned result waits for its transfer as for any other: the flag changes no credit,
+  valid bit or count.
+* Scan: the 65 new flops are scan flops like the others, stitched into the eight chains; while
+  ``scan_en`` is 1 the macros are neither read nor written, as before.
+* X on parity bits never written: a lane reads only words of its row, which the row's eight beats have
+  written with their parity, and an entry is read only after its write. Bits 63:48 of an ROB entry are
+  written 0 and left out of the check.
+
+Power: the new cells switch with the weight data. At about 1.6% of the cells and of average activity they
+cost about 0.3 mW of the standard cells at full load (estimate 0.2 to 0.45 mW). The wider macros have the
+same clock and access energy in the kit's views and 0.013 pJ per data pin edge. We expect ``power_mw``
+near 48.1 mW against run 025's 47.79 mW. Idle, the lanes' and banks' gates are closed, so only leakage
+grows, by about 1.5% of the standard cells' (about 2 uW). The project's own bounds for this level are
+16.65 mW at full load (16.19 mW plus the upper estimate) and 0.197 mW idle (0.193 mW plus twice the
+leakage estimate).
+
+Floorplan
+~~~~~~~~~
+
+The macros stay where the low-power revision has them, with the wider banks. Each bank pair keeps its
+14.04 um channel (the architecture asks for at least 14 um), so the bank column grows from 61.52 um to
+63.80 um, and the hub, whose width follows from its cell area, starts 2.28 um further east. The lanes'
+region during global placement narrows by the same 2.28 um, from 25.84 um to 23.57 um, which is the
+layout's main cost. Macro area rises from 3,043 to 3,235 um2 and the starting utilization from 58.3% to
+60.0%. The halos (2.0 um), the pins (held to the low-power revision's places and layers), the power grid
+and the spare modules are unchanged. The crossbar's data grows by 6% (34 bits to each of eight lanes), in
+the hub's wiring, where run 025's global route had its overflow. We judge the floorplan at placement and
+global route against run 025, and route only with no overflow and timing nearly met.
+
+Function without faults
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench with ECO 1's and ECO 2's bench patches passes unchanged on the patched RTL: every result
+is bit-exact with the reference model, as in the low-power revision. The fault-injection tests are a
+bench patch of this level (``eco/ras_bench.patch``) that adds a phase behind ``+faults=1`` and changes no
+existing check. The project's own proof compares this level's synthesis with the low-power revision's on a
+proof copy in which ``arrive_poison`` is tied to 0 (no error from the checkers or the stored flag), with the
+macros cut out as in every proof: the bank macros' ``wd_in[33:32]`` and ``rd_out[33:32]`` and the ROB's
+``wdata_in[47:46]`` have no counterpart there and are left out of the compare points. What it shows, then,
+is that with no error every output and every other compare point is the low-power revision's. It does not
+show that the checkers detect anything; the injection tests do that.

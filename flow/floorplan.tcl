@@ -84,7 +84,7 @@ proc bank_index {inst} {
   regexp {(\d+)} [$inst getName] -> index
   return $index
 }
-set banks [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} [find_macros fakeram7_256x32]]
+set banks [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} [find_macros $bank_macro]]
 if {[llength $banks] != 8} {
   error "expected 8 bank macros, found [llength $banks]"
 }

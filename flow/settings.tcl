@@ -7,6 +7,7 @@ set core_height_frozen 129.330
 set bank_channel       14.04    ;# between the pin edges of a bank pair
 set macro_halo         2.0      ;# rows kept clear around every macro
 set macro_pin_layer    M4
+set bank_macro         fakeram7_256x32
 set rob_east_gap       16.2     ;# room for the output skid buffer east of the reorder macro
 set tap_distance       25.0
 set hub_density        0.55     ;# sizes the hub column from its cell area

@@ -30,7 +30,7 @@ puts "CELL TABLE written"
 '''
 
 FILL_CELLS = ('FILLER', 'TAPCELL', 'DECAP')
-SRAM_CELLS = ('fakeram7_256x32', 'fakeregfile_64x64')
+SRAM_CELLS = ('fakeram7_256x32', 'fakeram7_256x34', 'fakeregfile_64x64')
 
 
 def fail(message):

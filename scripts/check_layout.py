@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-BANK = "fakeram7_256x32"
+BANKS = ("fakeram7_256x32", "fakeram7_256x34")  # the parity-protected derivative stores 34 bits
 ROB = "fakeregfile_64x64"
 SIDE_LAYERS = {"M4", "M6"}
 SOUTH_LAYERS = {"M5", "M7"}
@@ -147,13 +147,14 @@ def check_macros(check, design, settings, sizes, core):
     banks = []
     robs = []
     for name, (master, location) in design["components"].items():
-        if master == BANK:
+        if master in BANKS:
             banks.append((name, location))
         elif master == ROB:
             robs.append((name, location))
     check.expect(len(banks) == 8, "bank count", f"{len(banks)} bank macros")
     check.expect(len(robs) == 1, "reorder macro count", f"{len(robs)} reorder macros")
-    width, height = sizes[BANK]
+    bank_master = next((master for master, _ in design["components"].values() if master in BANKS), BANKS[0])
+    width, height = sizes[bank_master]
     channel = float(settings["bank_channel"])
 
     for row, edge in (("north", top), ("south", bottom)):
@@ -191,12 +192,12 @@ def check_macros(check, design, settings, sizes, core):
     # Keep-outs: no standard cell within the halo of a macro.
     boxes = []
     for name, (master, location) in design["components"].items():
-        if master in (BANK, ROB) and location:
+        if (master in BANKS or master == ROB) and location:
             w, h = sizes[master]
             boxes.append((name, location[0] - halo, location[1] - halo, location[0] + w + halo, location[1] + h + halo))
     intruders = []
     for name, (master, location) in design["components"].items():
-        if master in (BANK, ROB) or not location or master not in sizes:
+        if master in BANKS or master == ROB or not location or master not in sizes:
             continue
         w, h = sizes[master]
         for box in boxes:

@@ -23,20 +23,20 @@ scan-chains:
 	$(PYTHON) scripts/scan_chains.py $(CHECKS_PLACED).v --output $(CHECKS_DIR)/scan/chains.json
 
 scan-shift: scan-chains
-	$(PYTHON) scripts/scan_shift.py $(CHECKS_PLACED).v --chains-file $(CHECKS_DIR)/scan/chains.json \
+	$(PYTHON) scripts/scan_shift.py $(CHECKS_PLACED).v --chains-file $(CHECKS_DIR)/scan/chains.json --macro-models "$(MACRO_MODELS)" \
 	    --out $(CHECKS_DIR)/scan --jobs $(CHECKS_THREADS)
 
 # FOUR-STATE RUN FROM AN UNKNOWN START
 xprop:
-	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --out $(CHECKS_DIR)/xprop/rtl
-	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --netlist $(CHECKS_SYNTH) --out $(CHECKS_DIR)/xprop/synth
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --macro-models "$(MACRO_MODELS)" --out $(CHECKS_DIR)/xprop/rtl
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --macro-models "$(MACRO_MODELS)" --netlist $(CHECKS_SYNTH) --out $(CHECKS_DIR)/xprop/synth
 
 xprop-placed:
-	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --netlist $(CHECKS_PLACED).v --out $(CHECKS_DIR)/xprop/placed
+	$(PYTHON) scripts/xprop.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --macro-models "$(MACRO_MODELS)" --netlist $(CHECKS_PLACED).v --out $(CHECKS_DIR)/xprop/placed
 
 # IDLE POWER
 idle-power:
-	$(PYTHON) scripts/idle_power.py --design $(DESIGN_JSON) --netlist $(CHECKS_PLACED).v --def $(CHECKS_PLACED).def \
+	$(PYTHON) scripts/idle_power.py --design $(DESIGN_JSON) --netlist $(CHECKS_PLACED).v --def $(CHECKS_PLACED).def --macro-models "$(MACRO_MODELS)" \
 	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) $(POWER_LIMITS) --out $(CHECKS_DIR)/power --jobs $(CHECKS_THREADS)
 
 # FAULTY INPUTS

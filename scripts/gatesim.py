@@ -52,10 +52,14 @@ def package_files(design):
     return found
 
 
-def macro_models(pattern='macros/*.v'):
-    models = sorted(glob.glob(path(pattern)))
-    if not models:
-        raise CheckError('no SRAM model matches %s' % pattern)
+def macro_models(patterns='macros/*.v'):
+    """The SRAM models, pattern by pattern in the order given, so that a package comes before its users."""
+    models = []
+    for pattern in patterns.split():
+        found = sorted(glob.glob(path(pattern)))
+        if not found:
+            raise CheckError('no SRAM model matches %s' % pattern)
+        models += [name for name in found if name not in models]
     return models
 
 

@@ -34,7 +34,7 @@ def figures(log):
 def liberty_files(corner):
     directory = os.path.expandvars('$FLOW_HOME/platforms/asap7/lib/NLDM')
     files = sorted(glob.glob(os.path.join(directory, 'asap7sc7p5t_*_%s_*.lib*' % corner)))
-    files += [os.path.join(directory, name + '.lib') for name in ('fakeram7_256x32', 'fakeregfile_64x64')]
+    files += [os.path.join(directory, name + '.lib') for name in ('fakeram7_256x32', 'fakeram7_256x34', 'fakeregfile_64x64')]
     missing = [name for name in files if not os.path.isfile(name)]
     if missing or len(files) < 3:
         raise CheckError('%s Liberty missing: %s' % (corner, ', '.join(missing) or 'cells'))
@@ -45,7 +45,7 @@ def lef_files():
     directory = os.path.expandvars('$FLOW_HOME/platforms/asap7/lef')
     tech = os.path.join(directory, 'asap7_tech_1x_201209.lef')
     cells = sorted(glob.glob(os.path.join(directory, 'asap7sc7p5t_*.lef')))
-    macros = [os.path.join(directory, name + '.lef') for name in ('fakeram7_256x32', 'fakeregfile_64x64')]
+    macros = [os.path.join(directory, name + '.lef') for name in ('fakeram7_256x32', 'fakeram7_256x34', 'fakeregfile_64x64')]
     return [tech] + cells + macros
 
 

@@ -7,7 +7,7 @@ import re
 import sys
 import time
 
-MACROS = ("fakeram7_256x32", "fakeregfile_64x64")
+MACROS = ("fakeram7_256x32", "fakeram7_256x34", "fakeregfile_64x64")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"spare_(\d\d)_(\w+)$")
 TIE_NET = re.compile(r"spare_\d\d_tie_lo$")

@@ -106,7 +106,7 @@ def tie(match):
     body, moved = re.subn(r'\.(clk|rclk|wclk)\(([^()]*)\)', lambda pin: '.%s(clk)' % pin.group(1), match.group(0))
     count += moved
     return body
-text = re.sub(r'\n\s*(fakeram7_256x32|fakeregfile_64x64)\s+\S+\s*\(.*?\);', tie, text, flags=re.S)
+text = re.sub(r'\n\s*(fakeram7_256x3[24]|fakeregfile_64x64)\s+\S+\s*\(.*?\);', tie, text, flags=re.S)
 if count != 10:
     sys.exit('against: %d macro clock pins in %s, not 10' % (count, path))
 open(path, 'w').write(text)

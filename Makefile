@@ -93,9 +93,9 @@ else ifeq ($(GRADE),gemv_ras)
                     eco/ras_rtl.patch $(wildcard eco/ras_bench.patch)
   ECO_NEW_RTL    := rtl/gemv_isolate.sv
   SPARE_STAGE    := 3_spares
-  POWER_LIMITS   := --full-limit-mw 16.3 --idle-limit-mw 0.194
   REVISION_OF    := gemv_compact_lp
   REVISION_SYN_DIR := build/compact_lp/syn
+  REVISION_PROOF := 1
   BANK_MACRO     := fakeram7_256x34
   MACRO_MODELS   := macros/ras/*.sv macros/ras/*.v
   SDC_FUNC       := constraints/gemv_ras_func.sdc
@@ -515,13 +515,44 @@ $(EQ_DIR)/pass: $(STAMP_DIR)/equivalence.sha256
 	@touch $@
 
 # The low-power revision's synthesis against the compact derivative's patched
-# RTL, whose reference the compact derivative's synthesis writes.
+# RTL, whose reference the compact derivative's synthesis writes. The earlier
+# level's make must not take this level's sources and constraints from the
+# environment.
 .PHONY: equivalence-revision
 equivalence-revision: $(NETLIST) $(SYN_DIR)/reset_registers.txt
 	$(if $(REVISION_OF),,$(error GRADE $(GRADE) is no revision of another level))
-	$(MAKE) syn GRADE=$(REVISION_OF)
+	env -u RTL_FILES -u SDC_FUNC -u SDC_SHIFT $(MAKE) syn GRADE=$(REVISION_OF)
+	@mkdir -p $(EQ_DIR)
+	$(if $(REVISION_PROOF),$(MAKE) equivalence-against SYN_DIR=$(abspath $(PROOF_DIR))/syn NETLIST=$(PROOF_DIR)/narrow.v \
+	  MACRO_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_256x34.lib $(LIB_DIR)/fakeregfile_64x64.lib",$(call run_equivalence_against,$(REVISION_SYN_DIR)))
+
+.PHONY: equivalence-against
+equivalence-against:
 	@mkdir -p $(EQ_DIR)
 	$(call run_equivalence_against,$(REVISION_SYN_DIR))
+
+# The parity-protected derivative is compared with the low-power revision on a
+# proof copy: its RTL with the ROB's poison tied to 0 is synthesized under
+# build/ras/proof, and the netlist's bank macros are narrowed to 32 bits and
+# its ROB bits 47:46 written 0 (scripts/narrow_macros.py), since the earlier
+# level has no such pins or bits.
+ifneq ($(REVISION_PROOF),)
+PROOF_DIR := $(BUILD_DIR)/proof
+PROOF_RTL := $(addprefix $(PROOF_DIR)/src/,$(RTL_BASE) $(ECO_NEW_RTL))
+
+.PHONY: proof-netlist
+proof-netlist: eco-sources
+	@rm -rf $(PROOF_DIR)/new && mkdir -p $(PROOF_DIR)/new $(PROOF_DIR)/src/rtl
+	@cp $(ECO_SOURCE_DIR)/rtl/*.sv $(PROOF_DIR)/new/
+	$(PYTHON) scripts/narrow_macros.py rtl $(PROOF_DIR)/new/gemv_rob.sv
+	@for file in $(PROOF_DIR)/new/*.sv; do \
+	  cmp -s $$file $(PROOF_DIR)/src/rtl/$$(basename $$file) || cp $$file $(PROOF_DIR)/src/rtl/; done
+	@rm -rf $(PROOF_DIR)/new
+	$(MAKE) syn SYN_DIR=$(abspath $(PROOF_DIR))/syn STAMP_DIR=$(PROOF_DIR)/stamps RTL_FILES="$(PROOF_RTL)"
+	$(PYTHON) scripts/narrow_macros.py netlist $(PROOF_DIR)/syn/$(DESIGN_TOP).v $(PROOF_DIR)/narrow.v
+
+equivalence-revision: proof-netlist
+endif
 
 equivalence-selftest: $(EQ_NETLIST) $(SYN_DIR)/reset_registers.txt
 	@mkdir -p $(EQ_DIR)
@@ -530,7 +561,7 @@ equivalence-selftest: $(EQ_NETLIST) $(SYN_DIR)/reset_registers.txt
 # LAYOUT CHECK AND PICTURE
 # The compact derivative's settings give its outline, its die-area bound and the
 # released pin order, so the check reads them after the shared ones.
-CHECK_SETTINGS := $(if $(filter gemv_compact gemv_compact_lp,$(GRADE)),$(GRADE_SETTINGS))
+CHECK_SETTINGS := $(if $(filter gemv_compact gemv_compact_lp gemv_ras,$(GRADE)),$(GRADE_SETTINGS))
 check-layout: $(PNR_DIR)/$(LAYOUT_STAGE).def $(SYN_DIR)/reset_registers.txt
 	python3 scripts/check_layout.py --def $(PNR_DIR)/$(LAYOUT_STAGE).def --settings flow/settings.tcl $(CHECK_SETTINGS) \
 	  --floorplan $(PNR_DIR)/1_floorplan.json --resets $(SYN_DIR)/reset_registers.txt --lef $(SC_LEFS) $(MACRO_LEFS)
@@ -564,13 +595,14 @@ SIGNOFF_JOBS   ?= 4
 # on the placed DEF, and the floorplan, scan and threshold-voltage targets. The
 # 1.2 GHz grade runs the bench at its period and repeats the flow, the proof, the
 # early run and the Vt count, and so do the compact derivative on its patched
-# RTL, in its own outline, and its low-power revision, held to the compact
-# derivative's die and pins. Each ECO level runs the bench on its patched RTL.
+# RTL, in its own outline, its low-power revision, held to the compact
+# derivative's die and pins, and the parity-protected derivative, held to the
+# same die and pins, whose bench also runs the fault-injection tests. Each ECO level runs the bench on its patched RTL.
 # The levels run side by side, and so do a grade's steps once its placement
 # stands. Each step writes only its own level's build and sign-off folders and
 # leaves a mark in build/ci when it passes. The sub-make goes on past a failure
 # (-k), so the last line counts every failed step.
-CI_GRADES := gemv gemv_fast gemv_compact gemv_compact_lp
+CI_GRADES := gemv gemv_fast gemv_compact gemv_compact_lp gemv_ras
 CI_ECOS   := gemv_eco1 gemv_b gemv_b_eco2
 CI_STEPS  := $(foreach grade,$(CI_GRADES),$(addprefix $(grade).,function layout proof early checks)) \
   $(addsuffix .bench,$(CI_ECOS))
@@ -654,8 +686,8 @@ ci-eco:
 # Everything from a clean checkout to GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks on the routed layout.
 # With no GRADE on the command line, every level runs in turn: both grades, ECO 1
-# on the released layout, revision B, ECO 2 on revision B's layout, and the
-# compact derivative.
+# on the released layout, revision B, ECO 2 on revision B's layout, the compact
+# derivative, its low-power revision and the parity-protected derivative.
 ifeq ($(origin GRADE),file)
 signoff:
 	$(MAKE) signoff GRADE=gemv
@@ -665,6 +697,7 @@ signoff:
 	$(MAKE) signoff GRADE=gemv_b_eco2
 	$(MAKE) signoff GRADE=gemv_compact
 	$(MAKE) signoff GRADE=gemv_compact_lp
+	$(MAKE) signoff GRADE=gemv_ras
 else
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(GRADE)

@@ -10,8 +10,9 @@ the change to three slice registers. Rows 37 to 41 come from a review of the pla
 ``r_data[46]``), rows 57 to 77 from a review of the plan of revision B (spare cells and the reset path
 into the core gate), rows 78 to 91 from a review of the plan of ECO 2 (the sequence bit on
 ``r_data[47]``, in metal alone on revision B) in its first version, and rows 92 to 98 from a review of the
-plan of the compact derivative (``gemv_compact``), and rows 99 to 106 from a review of the plan of its
-low-power revision (``gemv_compact_lp``). Each fix
+plan of the compact derivative (``gemv_compact``), rows 99 to 106 from a review of the plan of its
+low-power revision (``gemv_compact_lp``), and rows 107 to 117 from a review of the plan and specification
+of the parity-protected derivative (``gemv_ras``). Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -686,3 +687,88 @@ with ``+seed=N``.
      - Corrected in the plan; ``make equivalence-revision`` compares the revision's synthesis with the
        compact derivative's patched RTL.
      - bench ``reset``, ``make equivalence-revision``
+   * - 107
+     - The fault tests run only behind ``+faults=1``, and nothing says that the sign-off bench passes it.
+       Without a fault every new flop stays 0, so mutants that only weaken detection (``hold_poison`` loaded
+       from ``row_poison``, a flag that never restarts, an AND for the OR of the two halves, ``read_error``
+       left out of ``arrive_poison``, the flag left out of the winner select) survive, and the new signals'
+       toggles are never covered.
+     - major
+     - ``design_ras.json`` (written by its make rule) gives the run ``+test=bursts +seed=1`` the plusarg
+       ``+faults=1``, so the sign-off bench, its gate-level runs, coverage and mutants all run the fault
+       phase. Each listed mutation is also planted by sign-off's faults check
+       (``signoff/gemv_ras_faults.toml``) and must fail the bench.
+     - sign-off ``bench``, ``mutants``, ``faults``
+   * - 108
+     - The own idle bound of 0.197 mW leaves about 4 uW over the low-power revision, less than the 0.019 mW by
+       which the clock tree's ungated root moved idle power in one rebuild; the full-load bound's sum is also
+       off (16.19 + 0.45 = 16.64).
+     - major
+     - The level gets no own power bounds beyond the requirements' idle ratio of 15%. Its standard cells'
+       full-load and idle figures are reported beside the low-power revision's 16.19 and 0.193 mW and the
+       plan's estimate, with the leakage that the parity logic adds.
+     - ``make idle-power GRADE=gemv_ras``, run 027
+   * - 109
+     - The interface told a receiver to send a poisoned ROW again. A ROW uses the last ACT before its header,
+       so a ROW sent alone after the next token's ACT is computed with the wrong activation and comes back
+       with even parity; it also breaks the ascending row order.
+     - major
+     - Corrected: the recovery is the whole token again, its ACT and then its ROWs, from the sender.
+     - ``doc/interface.rst``, Parity-protected derivative
+   * - 110
+     - "Parity on every stored word" overclaims: the input skid and beat registers, the dispatcher's row and
+       epoch tables and the row index's registers, the crossbar select, ``operand_act`` and the slice's select
+       register, the ROB's pointers and valid bits, and address faults in general give a wrong result with
+       even parity.
+     - minor
+     - The interface lists each of them as not covered, and the slice registers as the largest store left
+       open.
+     - ``doc/interface.rst``
+   * - 111
+     - Three lines of the interface still promise even parity in every cycle after a reset, which a poisoned
+       result and its held copy break.
+     - minor
+     - Each names the exception for ``gemv_ras``.
+     - ``doc/interface.rst``, Builds and bit 46 and bit 47
+   * - 112
+     - The ROB's read-side parity is two logic levels deeper than before, not one, and the plan gave no slack
+       for the path.
+     - minor
+     - Corrected, with the routed slack of the path from the ROB macro to ``r_data`` and the skid entry.
+     - run 027 (timing)
+   * - 113
+     - The proof copy ties ``arrive_poison`` to 0, so the proof cannot see false poison (a polarity or bit-
+       order slip in the parity, a flag that sticks); the plan did not say where the tie is made; the ROB's
+       bits 47:46 do have a counterpart, 0.
+     - minor
+     - Corrected: the tie is made in a copy of the RTL before synthesis, bits 47:46 are compared as 0 against
+       the low-power revision's 0, and false poison is left to the fault-free bench, which fails on every row
+       if the polarity slips.
+     - ``make equivalence-revision``, bench
+   * - 114
+     - The floorplan gate had no figures: the hub's region is only shifted east, the lanes' region loses 8.8%
+       of its width, and "timing nearly met" had no number.
+     - minor
+     - The plan gives placement and global-route figures against run 025 (worst slack, gcell edges over
+       capacity) and the rule used: route with no overflow and setup within a few ps at global route, as run
+       025 did.
+     - run 027 (placement, global route)
+   * - 115
+     - With the fault model as written a bench cannot always predict which result is poisoned: a bank request
+       lands at the bank's next access whatever its address, survives a reset while pending, and applies
+       during scan shift.
+     - minor
+     - The interface gives the recipe that is exact: flip bank words of ROWs held before their epoch's first
+       ACT, and ROB entries while ``r_ready`` holds results back; the bench follows it.
+     - ``eco/ras_bench.patch`` fault phase
+   * - 116
+     - Ordinary traffic never completes a steal, so the stolen-row case needs a directed test.
+     - minor
+     - The fault phase arranges a stolen row and poisons it, or says plainly where the bench cannot know.
+     - ``eco/ras_bench.patch`` fault phase
+   * - 117
+     - Figures: 765 cells is 2.0% of the cells, not 1.6%; the 48.1 mW estimate leaves out about 0.05 mW on the
+       new macro data pins; reset does not clear ``tree_first`` (function correct).
+     - minor
+     - Corrected in the plan.
+     - plan

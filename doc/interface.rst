@@ -172,7 +172,8 @@ Builds and bit 46
 
 Bit 46 of ``r_data`` lets the receiver detect a fault on the result wires. With ECO 1, and in revision B,
 which builds ECO 1's function afresh, it is set so that
-the 64 bits of ``r_data`` hold an even number of ones in every row of the table above, that is in every
+the 64 bits of ``r_data`` hold an even number of ones (a poisoned result of ``gemv_ras`` and its held copy
+excepted, see Parity-protected derivative) in every row of the table above, that is in every
 cycle after edge E1+12 of a reset until the next E0. Its value is
 
 .. math::
@@ -239,7 +240,8 @@ With ECO 2 (``gemv_b_eco2``, revision B changed in metal alone) bit 47 is a sequ
   held with the last transferred word while ``r_valid`` is 0.
 * ``r_data`` is 0 after edge E1+12 until the first result, as before, so the bit is 0 there: the count
   of results after the reset is 0, an even number.
-* Bit 46 is the even parity of the other 63 bits, bit 47 among them, in every cycle after edge E1+12.
+* Bit 46 is the even parity of the other 63 bits, bit 47 among them, in every cycle after edge E1+12,
+  except in a poisoned result of ``gemv_ras`` and its held copy, where it is inverted.
 * Nothing else changes: the pins, the budgets, the other fields, the progress bounds and the throughput
   are those of revision B.
 
@@ -331,16 +333,21 @@ What the stored parity detects and what it does not:
   word, one in each, are detected.
 * A flip in a stored word that is written again before it is read poisons nothing, since the write
   replaces the word and its parity.
-* It does not cover the activation slice registers, the lanes' accumulators, the products and the adder
-  tree, the banks' address and write-data registers (the parity is formed after them), the lanes'
-  request and result-hold registers, the ROB's write path ahead of its parity, or the output buffer's
-  flops. Bit 46 covers the path from the ROB's read port to the receiver as before.
+* It covers the weight banks and the ROB entries only. The activation slice registers, the largest store
+  (3,072 flops), are not covered, and a flip there spoils every row of its token. Nor are the input skid
+  and beat registers, the dispatcher's row and epoch tables and the registers that carry the row index,
+  the banks' address and write-data registers (the parity is formed after them), the crossbar select and
+  the lanes' request, activation operand, product, adder tree, accumulator and result-hold registers, the
+  slice's select register, the ROB's write path ahead of its parity, its pointers and valid bits, and the
+  output buffer's flops. An address fault that reads a well-formed word from the wrong place is not
+  detected either. Bit 46 covers the path from the ROB's read port to the receiver as before.
 * It does not cover a word that is lost, repeated or out of order; bit 47 shows an odd number of lost or
   repeated words.
 
 A receiver that checks parity counts the ones of each word it takes, as for the earlier builds: an odd
-count is now either a fault on the result wires or a poisoned row, and the receiver drops the sum and may
-send the ROW again. A receiver that does not check parity reads a poisoned result as a wrong sum, as it
+count is now either a fault on the result wires or a poisoned row, and the receiver drops the sum. To
+have the row computed again the sender sends its token again, the ACT and then the token's ROWs in order,
+since a ROW uses the last ACT accepted before its header and a ROW sent alone would take the wrong one. A receiver that does not check parity reads a poisoned result as a wrong sum, as it
 would read a fault in any earlier build.
 
 Where a row's data is stored
@@ -367,6 +374,11 @@ clears ``pending[t]`` and counts the request in ``taken[t]``. A bank's clock run
 it, so a request waits for the bank's next access; a write to the same address at that edge replaces the
 flipped word. The ROB takes a request at its read port's next edge and keeps the flip until the entry is
 written again.
+
+The request is exact only where no other access can come first. A bench therefore flips a bank word of a
+ROW that waits for its epoch's first ACT (no lane reads it before that ACT), and an ROB entry while
+``r_ready`` holds results back (the entry is written and not yet read). A bank request lands at the bank's
+next access whatever its address, stays pending through a reset, and is taken in a scan shift too.
 
 Activation used by a row
 ------------------------

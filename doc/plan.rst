@@ -1604,16 +1604,16 @@ Parity and poison
        parity tree that already forms it
      - 47 XOR2, one OR, one XOR level
 
-The estimate is 65 flops and about 700 gates, 1.6% of the low-power revision's cells. Synthesis of the
+The estimate is 65 flops and about 700 gates, about 765 cells or 2.0% of the low-power revision's. Synthesis of the
 patched RTL gives 39,099 cells against 38,457 (642 more), 9,303 flops against 9,238 (65 more) and
-7,086 um2 against 6,984 um2 of cell area (102 um2 more).
+7,086 um2 against 6,984 um2 of cell area (102 um2 more), 1.7% more cells.
 
 The check sits in the product stage on purpose. Checking at the bank's read register or behind the
 crossbar would put an XOR tree in the path from the SRAM to the operand register, which is the five-cycle
 path's last stage. In the product stage the checker starts at the operand register, as the multipliers
 do, and its five or six levels lie far below their 18 to 19. The grant loop (request, arbiter, grant,
 next request) sees none of it. At the ROB the error and the flag join the existing 63-input parity tree
-of bit 46, one XOR level deeper, on the path from the ROB macro's read data to the skid entry and the
+of bit 46, two levels deeper (eight against six in a generic mapping), on the path from the ROB macro's read data to the skid entry and the
 output register.
 
 Cases that the design must get right, and how it does:
@@ -1627,8 +1627,8 @@ Cases that the design must get right, and how it does:
   first word.
 * A stolen row: a lane that takes another lane's row reads the same words and checks each itself, so the
   flag follows the lane that computes the row.
-* A reset in mid-traffic: the poison flops are data flops, qualified like the sums by ``tree_valid``,
-  ``tree_first`` and ``hold_valid``, which reset clears; the ROB's valid bits are cleared, so a poisoned
+* A reset in mid-traffic: the poison flops are data flops, qualified like the sums by ``tree_valid`` and
+  ``hold_valid``, which reset clears, and ``row_poison`` starts again at every row's first word; the ROB's valid bits are cleared, so a poisoned
   entry left in the ROB is never read, and the output register is cleared. The first result after the
   reset is poisoned only by its own words.
 * A CFG behind a poisoned result waits for its transfer as for any other: the flag changes no credit,
@@ -1639,13 +1639,14 @@ Cases that the design must get right, and how it does:
   written with their parity, and an entry is read only after its write. Bits 63:48 of an ROB entry are
   written 0 and left out of the check.
 
-Power: the new cells switch with the weight data. At about 1.6% of the cells and of average activity they
+Power: the new cells switch with the weight data. At about 2% of the cells and of average activity they
 cost about 0.3 mW of the standard cells at full load (estimate 0.2 to 0.45 mW). The wider macros have the
-same clock and access energy in the kit's views and 0.013 pJ per data pin edge. We expect ``power_mw``
-near 48.1 mW against run 025's 47.79 mW. Idle, the lanes' and banks' gates are closed, so only leakage
-grows, by about 1.5% of the standard cells' (about 2 uW). The project's own bounds for this level are
-16.65 mW at full load (16.19 mW plus the upper estimate) and 0.197 mW idle (0.193 mW plus twice the
-leakage estimate).
+same clock and access energy in the kit's views and 0.013 pJ per data pin edge, about 0.05 mW more. We
+expect ``power_mw`` near 48.15 mW against run 025's 47.79 mW. Idle, the lanes' and banks' gates are closed, so only leakage
+grows, by about 1.5% of the standard cells' (about 2 uW). One rebuild of the clock tree moved the
+low-power revision's idle power by about 0.019 mW, far more than this, so the level gets no own power
+bound beyond the requirements' idle ratio of 15%: its standard cells' full-load and idle power are
+reported beside the low-power revision's 16.19 and 0.193 mW and these estimates.
 
 Floorplan
 ~~~~~~~~~
@@ -1653,7 +1654,7 @@ Floorplan
 The macros stay where the low-power revision has them, with the wider banks. Each bank pair keeps its
 14.04 um channel (the architecture asks for at least 14 um), so the bank column grows from 61.52 um to
 63.80 um, and the hub, whose width follows from its cell area, starts 2.28 um further east. The lanes'
-region during global placement narrows by the same 2.28 um, from 25.84 um to 23.57 um, which is the
+region during global placement narrows by about as much, from 25.84 um to 23.57 um, which is the
 layout's main cost. Macro area rises from 3,043 to 3,235 um2 and the starting utilization from 58.3% to
 60.0%. The halos (2.0 um), the pins (held to the low-power revision's places and layers), the power grid
 and the spare modules are unchanged. The crossbar's data grows by 6% (34 bits to each of eight lanes), in
@@ -1666,9 +1667,47 @@ Function without faults
 The locked bench with ECO 1's and ECO 2's bench patches passes unchanged on the patched RTL: every result
 is bit-exact with the reference model, as in the low-power revision. The fault-injection tests are a
 bench patch of this level (``eco/ras_bench.patch``) that adds a phase behind ``+faults=1`` and changes no
-existing check. The project's own proof compares this level's synthesis with the low-power revision's on a
-proof copy in which ``arrive_poison`` is tied to 0 (no error from the checkers or the stored flag), with the
-macros cut out as in every proof: the bank macros' ``wd_in[33:32]`` and ``rd_out[33:32]`` and the ROB's
-``wdata_in[47:46]`` have no counterpart there and are left out of the compare points. What it shows, then,
-is that with no error every output and every other compare point is the low-power revision's. It does not
-show that the checkers detect anything; the injection tests do that.
+existing check. The project's own proof (``make equivalence-revision``) compares a proof copy of this level with the
+low-power revision's patched RTL. The copy is this level's RTL with ``arrive_poison`` tied to 0 in
+``gemv_rob.sv`` before synthesis (no error from the checkers or the stored flag reaches the port); its
+netlist then has the bank macros narrowed to 32 bits, since ``wd_in[33:32]`` and ``rd_out[33:32]`` have
+no counterpart, and the ROB's ``wdata_in[47:46]`` written 0, as the low-power revision writes them
+(``scripts/narrow_macros.py``). The macros are cut out as in every proof. What it shows is that with no
+error every output, register and remaining macro pin is the low-power revision's. It cannot show that the
+checkers detect anything, or that they never raise false poison: every new flop reaches only the tied or
+narrowed points. A parity polarity or bit-order slip, or a flag that sticks, poisons fault-free rows, which
+the locked bench fails on; the injection tests show detection.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout of the level (run 027, 8 threads) against the low-power revision's run 025:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage, figure
+     - Run 025
+     - Run 027
+   * - Placement, setup WNS at SS (ideal clocks)
+     - +54.2 ps
+     - +24.2 ps (lane 0 ``stage_word`` to ``u_dispatch.epoch_rows``)
+   * - Clock tree, setup WNS at SS
+     - +29.5 ps
+     - +25.3 ps (``u_rob.write_entry`` to the ROB macro's ``wdata_in[47]``, the new parity)
+   * - Global route, setup WNS at SS
+     - +4.5 ps
+     - +1.5 ps (lane 2 ``stage_word`` to ``u_dispatch.epoch_rows``)
+   * - Global route, gcell edges over the adjusted capacity (overflow)
+     - 8 (0)
+     - 22 (0)
+   * - Routed after the ECO stage, setup WNS at SS / hold WNS at FF
+     - +26.0 / +16.5 ps
+     - +18.6 / +16.0 ps (``r_ready`` to ``u_rob.r_data[26]``)
+
+The wider bank column moves the dispatcher's band and the lanes apart, and the lane-to-dispatcher paths
+lose about 30 ps at placement; routing and repair bring them back, and the worst routed path is again the
+result port's. The global route's 22 crowded edges lie near the hub (the worst at 131% near
+(80.9, 37.6) um, 19% of the die above 115%) with no edge short of tracks, so the layout was routed with no
+overflow and setup met at global route, as run 025 was.

@@ -1,7 +1,7 @@
 # Parity-protected derivative of the low-power revision: its RTL with the
 # parity patch and 256x34 weight banks, laid out afresh in its outline, pins
 # and grid (make signoff GRADE=gemv_ras).
-include = "signoff/gemv_ras.limits.toml"
+include = ["signoff/gemv_ras.limits.toml", "signoff/gemv_ras_faults.toml"]
 design = "design_ras.json"
 
 # The final netlist is compared with the synthesis of the RTL with ECO 1's,
@@ -50,7 +50,9 @@ to_ns = "load_end_ns"
 # DROP-IN
 # A top that took the low-power revision takes this derivative unchanged: the
 # outline, every pin's place and layer, and the ports stay the low-power
-# revision's.
+# revision's. The start is its routed DEF with the bank macros' master renamed
+# to this level's (make build/ras/frozen_start.def), since this configuration
+# reads no 256x32 abstract.
 [frozen]
-start = "build/compact_lp/pnr/final.def"
+start = "build/ras/frozen_start.def"
 keep = ["outline", "pins", "ports"]

@@ -11,6 +11,11 @@ NUM_THREADS  ?= 4
 # revision B's routed layout, made in metal alone with its spare cells. The constraints take the
 # period from CLOCK_PERIOD (ps).
 GRADE ?= gemv
+
+# A level's sources and constraints come from this file or the command line. A
+# calling make exports its own level's, which must not reach another level's.
+$(foreach variable,RTL_FILES SDC_FUNC SDC_SHIFT,$(if $(filter environment,$(origin $(variable))),$(eval undefine $(variable))))
+
 ifeq ($(GRADE),gemv)
   CLOCK_PERIOD   := 893
   BUILD_DIR      ?= build
@@ -525,13 +530,11 @@ $(EQ_DIR)/pass: $(STAMP_DIR)/equivalence.sha256
 	@touch $@
 
 # The low-power revision's synthesis against the compact derivative's patched
-# RTL, whose reference the compact derivative's synthesis writes. The earlier
-# level's make must not take this level's sources and constraints from the
-# environment.
+# RTL, whose reference the compact derivative's synthesis writes.
 .PHONY: equivalence-revision
 equivalence-revision: $(NETLIST) $(SYN_DIR)/reset_registers.txt
 	$(if $(REVISION_OF),,$(error GRADE $(GRADE) is no revision of another level))
-	env -u RTL_FILES -u SDC_FUNC -u SDC_SHIFT $(MAKE) syn GRADE=$(REVISION_OF)
+	$(MAKE) syn GRADE=$(REVISION_OF)
 	@mkdir -p $(EQ_DIR)
 	$(if $(REVISION_PROOF),$(MAKE) equivalence-against SYN_DIR=$(abspath $(PROOF_DIR))/syn NETLIST=$(PROOF_DIR)/narrow.v \
 	  MACRO_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_256x34.lib $(LIB_DIR)/fakeregfile_64x64.lib",$(call run_equivalence_against,$(REVISION_SYN_DIR)))

@@ -41,7 +41,7 @@ idle-power:
 
 # FAULTY INPUTS
 checks-selftest:
-	$(PYTHON) scripts/checks_selftest.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --synth $(CHECKS_SYNTH) \
+	$(PYTHON) scripts/checks_selftest.py --simulator "$(XPROP_SIM)" --design $(DESIGN_JSON) --macro-models "$(MACRO_MODELS)" --synth $(CHECKS_SYNTH) \
 	    --placed $(CHECKS_PLACED) --power-dir $(CHECKS_DIR)/power --out $(CHECKS_DIR)/selftest
 
 # WORST PATHS

@@ -20,6 +20,7 @@ def main():
     parser.add_argument('--power-dir', default='build/checks/power', help='windows of an earlier power run')
     parser.add_argument('--design', default='design.json')
     parser.add_argument('--simulator', default=os.environ.get('XPROP_SIM', ''))
+    parser.add_argument('--macro-models', default='macros/*.v')
     parser.add_argument('--out', default='build/checks/selftest')
     arguments = parser.parse_args()
 
@@ -31,6 +32,7 @@ def main():
     full_vcd = os.path.join(arguments.power_dir, 'full.vcd')
     idle_vcd = os.path.join(arguments.power_dir, 'idle.vcd')
     simulator = ['--simulator', arguments.simulator]
+    models = ['--macro-models', arguments.macro_models]
 
     # CASES
     # Each case makes a faulty input, runs a check on it, and expects FAIL for the stated reason.
@@ -51,28 +53,28 @@ def main():
          script('bad_inputs.py') + ['closed-gate', placed_v, bad('closed_gate.v')]
          + ['&&'] + script('scan_chains.py') + [bad('closed_gate.v'), '--output', bad('closed_gate.json')],
          script('scan_shift.py') + [bad('closed_gate.v'), '--chains-file', bad('closed_gate.json'),
-                                    '--out', os.path.join(arguments.out, 'closed_gate')],
+                                    '--out', os.path.join(arguments.out, 'closed_gate')] + models,
          'scan_shift FAIL: a pattern did not come out'),
         ('xprop, RTL with the reset input cut',
          script('bad_inputs.py') + ['cut-reset-rtl', arguments.design, bad('cut_reset_rtl')],
          script('xprop.py') + ['--design', bad('cut_reset_rtl/design.json'),
-                               '--out', os.path.join(arguments.out, 'xprop_rtl')] + simulator,
+                               '--out', os.path.join(arguments.out, 'xprop_rtl')] + simulator + models,
          'with unknown control outputs after reset'),
         ('xprop, netlist with w_ready on a register that reset misses',
          script('bad_inputs.py') + ['stuck-output', arguments.synth, bad('stuck_output.v')],
          script('xprop.py') + ['--netlist', bad('stuck_output.v'), '--design', arguments.design,
-                               '--out', os.path.join(arguments.out, 'xprop_netlist')] + simulator,
+                               '--out', os.path.join(arguments.out, 'xprop_netlist')] + simulator + models,
          'with unknown control outputs after reset'),
         ('idle_power_ratio, full-load activity given as idle',
          None,
          script('idle_power.py') + ['--netlist', placed_v, '--def', placed_def, '--windows',
-                                    '%s,%s' % (full_vcd, full_vcd), '--out', os.path.join(arguments.out, 'power')],
+                                    '%s,%s' % (full_vcd, full_vcd), '--out', os.path.join(arguments.out, 'power')] + models,
          'idle_power_ratio FAIL: idle 100.00%'),
         ('standard-cell bound below the full load',
          None,
          script('idle_power.py') + ['--netlist', placed_v, '--def', placed_def, '--windows',
                                     '%s,%s' % (full_vcd, idle_vcd), '--full-limit-mw', '0.5',
-                                    '--out', os.path.join(arguments.out, 'power_bound')],
+                                    '--out', os.path.join(arguments.out, 'power_bound')] + models,
          'idle_power_ratio FAIL: full load'),
         ('idle_power_ratio, netlist missing',
          None,

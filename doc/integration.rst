@@ -466,3 +466,29 @@ Inside the block, each SRAM's clock runs only in the cycles that access it, so a
 macros' clock pins sees gated clocks. The result stream, the reset rules and the scan ports behave as in
 the compact derivative, and the project's proof compares the revision's synthesis with the compact
 derivative's RTL at every register and port (``make equivalence-revision``).
+
+Parity-protected derivative
+---------------------------
+
+The parity-protected derivative (``gemv_ras``) has the low-power revision's ports, budgets and rate, and
+stores every weight word and ROB entry with parity. A row that reads a word failing its check leaves with
+bit 46 inverted (interface specification, Parity-protected derivative). Run 027 gives 48.1 mW in the
+sustained workload at TT against 47.8 mW. A top that took the low-power revision takes it by swapping the
+views:
+
+* the outline and every pin are the low-power revision's. ``scripts/compare_lef.py`` on the two LEFs
+  (run 027) gives ``compare_lef PASS: outline and pins equal; obstructions differ on 11 of 13 layers``:
+  the die of 153.846 x 119.340 um and the 219 pins are equal, and the obstructions on M1 to M7 and the
+  implant layers differ. Sign-off's ``frozen`` table (``outline``, ``pins``, ``ports``) holds the same
+  against the low-power revision's routed DEF;
+* the clock arrival at the registers is 290.0 ps at SS, 210.3 ps at TT and 166.2 ps at FF (sign-off's
+  figures; the low-power revision's, in its own report above, are 299.3, 216.1 and 170.1 ps), carried by
+  the Liberty views;
+* the scan chains keep their number and hold 1,171 to 1,173 flops each (9,377 in all, 65 more), in a new
+  order, so test patterns come from ``gemv_ras_scan_chains.txt``;
+* the static IR drop from the M9 pins is 0.83% on the worst rail (run 025: 0.75%).
+
+The receiver's only change is what it does with a word of odd parity: it was a fault on the result wires,
+and it may now also be a poisoned row. Either way the receiver drops the sum; to have the row computed
+again the sender sends its token again, the ACT and then its ROWs. A receiver that checks no parity sees
+no change in format, and a poisoned row reads as a wrong sum, as any fault in an earlier build.

@@ -45,3 +45,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 025j,2026-12-24,uncommitted,global route (flow timing),4.5,0.0,37.0,0,-,-,-,low-power trial: 025d with Vt recovery at 60 ps (12382 cells to RVT); 2751 hold buffers at the tree; standard cells 14.75 mW and idle 0.144 mW (025-compact-lp.rst)
 025,2026-12-24,307c4ce,sign-off (whole),31.7,0.0,15.6,0,0,8133,49403,low-power revision first full layout: power_mw 47.79 (023: 56.65); own standard cells 16.19 mW full load and 0.193 mW idle; IR 0.75%; loop +81.6 ps; all checks but record passed before --record (025-compact-lp.rst)
 026,2026-12-24,287f874,sign-off (whole and release),31.7,0.0,15.6,0,0,8133,49403,release 1.6 from a clone beside the lock: all seven layouts rebuilt to their final.def; gemv_compact_lp whole and --release SIGNOFF PASS with own checks after the spare self-test fix; whole runs of gemv gemv_fast gemv_eco1 gemv_b gemv_b_eco2 gemv_compact SIGNOFF PASS with lock (026-release-1.6.rst)
+027a,2026-12-24,97f3b30,global route (flow timing),1.5,0.0,33.6,0,-,-,-,parity-protected derivative first layout: 22 gcell edges over adjusted capacity (run 025: 8); placed WNS +24.2 ps ideal clocks (025: +54.2) (027-ras.rst)
+027b,2026-12-24,97f3b30,sign-off (whole),12.5,0.0,15.3,0,0,8258,50576,parity-protected derivative trial before the fault phase: 28 passed; frozen failed (start DEF names the 256x32 bank) and record (no row); power_mw 48.13 (027-ras.rst)

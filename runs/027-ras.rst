@@ -1,0 +1,99 @@
+Run 027: parity-protected derivative, first full layout
+=======================================================
+
+The parity-protected derivative (``GRADE=gemv_ras``, plan section Parity-protected derivative) is the
+low-power revision's patched RTL with ``eco/ras_rtl.patch`` and 256x34 weight banks, laid out afresh in
+the low-power revision's die, pins and grid with its settings (``flow/settings_ras.tcl``). Its
+specification is the low-power revision's with the 256x34 banks and ``power_mw`` at most 51.0 mW.
+
+Layout
+------
+
+``make layout GRADE=gemv_ras NUM_THREADS=8`` at commit ``97f3b30`` (the flow's files are unchanged since;
+later commits add the bench patch, the faults and the sign-off settings) gave ``final.def`` ``7fe31e53``
+in 534 s of stage time. The stages against run 025 are in the plan (Placement and global route): setup
++1.5 ps at global route with 22 gcell edges over the adjusted capacity and no overflow, then 0 router
+violations and +18.6 ps setup, +16.0 ps hold at FF after the ECO stage (flow timing).
+
+Sign-off
+--------
+
+``signoff run signoff/gemv_ras.toml -j 4 --record`` (``build/ras/signoff/gemv_ras``): see the result
+below. A first whole run (``build/ras/signoff/trial1``, before the fault phase and the faults were in the
+configuration) passed 28 checks and failed two: ``record`` (no row yet) and ``frozen``, whose start, the
+low-power revision's DEF, names the 256x32 bank that this configuration has no abstract for. Its database
+could not serve either (written by a newer database schema than sign-off reads). The start is now a copy
+of that DEF with the bank master renamed (``make build/ras/frozen_start.def``), which leaves the compared
+outline, pins and ports untouched; ``frozen`` then passed (3 of 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off unless marked)
+     - Run 025 (low-power revision)
+     - Run 027
+   * - ``power_mw`` (TT, sustained workload)
+     - 47.79 mW
+     - 48.13 mW (plan estimate 48.15)
+   * - internal / switching / leakage (mW)
+     - 28.76 / 7.44 / 1.19
+     - 28.88 / 7.66 / 1.19
+   * - clock / sequential / combinational / macros (mW)
+     - 4.01 / 5.30 / 6.75 / 31.73
+     - 4.18 / 5.37 / 6.83 / 31.74
+   * - Cells (placed, taps and fill aside) / logic cells
+     - 49,403 / 38,438
+     - 50,576 / 39,080
+   * - Cell area / macro area (um2)
+     - 8,133 / 3,043
+     - 8,258 / 3,235
+   * - Routed utilization
+     - 65.5%
+     - 67.4%
+   * - Setup at SS / TT / FF
+     - +31.7 / +141.6 / +199.7 ps
+     - +12.5 / +144.2 / +203.8 ps
+   * - Hold at FF / SS
+     - +15.6 / +36.8 ps
+     - +15.3 / +33.4 ps
+   * - Arbitration loop (own report, SS, routed)
+     - +81.6 ps
+     - +79.7 ps
+   * - Checker (operand register to ``product_poison``, own report)
+     - none
+     - +271.5 ps
+   * - ROB read to ``skid_data[46]`` / ``r_data[46]`` (own report)
+     -
+     - +127.3 / +20.8 ps (the latter from ``r_ready``)
+   * - Static IR drop (worst rail)
+     - 0.75%
+     - 0.83%
+   * - Global route, gcell edges over (overflow)
+     - 8 (0)
+     - 22 (0)
+   * - Port skew, func SS
+     - 24.1 ps
+     - 18.8 ps
+
+The worst setup path in the flow's timing is ``r_ready`` to ``u_rob.r_data[26]`` (+18.6 ps), the result
+port's, as in run 025; sign-off's worst setup slack is +12.5 ps with its own parasitics. The parity
+logic adds 642 cells in synthesis and 1,173 placed cells; the placed figure was not split by kind.
+``power_mw`` rises by 0.34 mW: clock +0.17, sequential +0.07, combinational +0.08 and macros +0.01 mW,
+with leakage unchanged at sign-off's precision.
+
+Own checks
+----------
+
+Run on the routed layout (``make vt-mix scan-shift xprop-placed idle-power checks-selftest spares``):
+SLVT 0% (39,090 synthesis and 50,576 placed cells), eight chains of 1,171 to 1,173 flops with the shift
+simulation passing, the four-state run known from the first reset edge, and the rest as listed in the
+README. The standard cells' power in the project's own measure is given beside the low-power revision's
+in the README and below once measured.
+
+The own proof against the low-power revision (``make equivalence-revision``: the proof copy with
+``arrive_poison`` tied to 0 and the macros narrowed) ran twice and ended undecided both times
+(``INCONCLUSIVE``, budget spent at 1,189 s and 1,162 s). Its stage ladder, written by synthesis of the proof
+copy, still names the 256x34 bank and finds no partner in the low-power revision's reference, so the proof
+ran without its hints. It is listed as open; sign-off's ``equiv`` and ``rtl`` prove the routed netlist
+equal to this level's synthesis and RTL.

@@ -9,7 +9,7 @@ set bank_macro         fakeram7_256x34
 set core_width_frozen  149.526
 set core_height_frozen 115.020
 set die_area_max       18440.0
-set core_utilization   0.583    ;# the start that this core gives, from the floorplan record
+set core_utilization   0.600    ;# the start that this core gives with the 256x34 banks, from the floorplan record
 set hub_density        0.64
 set rob_east_gap       9.72     ;# room for the output skid buffer east of the reorder macro
 set reorder_margin     3.0

@@ -87,9 +87,35 @@ Own checks
 
 Run on the routed layout (``make vt-mix scan-shift xprop-placed idle-power checks-selftest spares``):
 SLVT 0% (39,090 synthesis and 50,576 placed cells), eight chains of 1,171 to 1,173 flops with the shift
-simulation passing, the four-state run known from the first reset edge, and the rest as listed in the
-README. The standard cells' power in the project's own measure is given beside the low-power revision's
-in the README and below once measured.
+simulation passing, the four-state run known from the first reset edge, 74 whole spare modules with the
+farthest logic cell 17.82 um from one (limit 19.7 um), and the self-test's ten faulty inputs each failing
+as expected (after the self-test was given the level's SRAM models; its first run could not build the
+scan-shift and four-state cases with the 256x32 model).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Standard cells, own measure
+     - Run 025
+     - Run 027
+     - Plan estimate
+   * - Full load
+     - 16.19 mW
+     - 16.54 mW (+0.35)
+     - +0.3 mW (0.2 to 0.45)
+   * - Idle
+     - 0.1926 mW
+     - 0.1967 mW (+0.0041)
+     - about +0.002 mW of leakage
+   * - Idle ratio
+     - 1.19%
+     - 1.19%
+     - at most 15%
+
+Full load: sequential 5.40, combinational 6.93, clock 4.22 mW. Idle: sequential 0.0445, combinational
+0.0195, clock 0.1327 mW. The idle rise is about twice the leakage estimate; it was not split between the
+parity logic's leakage and the clock tree, which this layout drew afresh.
 
 The own proof against the low-power revision (``make equivalence-revision``: the proof copy with
 ``arrive_poison`` tied to 0 and the macros narrowed) ran twice and ended undecided both times

@@ -6,8 +6,8 @@ macro (`gemv`) at 1.12 GHz. It stages predicted-active weight rows from a 128-bi
 and releases `{tag, row index, INT32 partial}` in arrival order through a 64x64 reorder buffer on a 64-bit
 output. The specification is `doc/interface.rst`, the plan `doc/plan.rst`. The levels are `gemv`, the 1.2 GHz
 grade `gemv_fast`, ECO 1 `gemv_eco1`, revision B `gemv_b`, ECO 2 `gemv_b_eco2`, the compact derivative
-`gemv_compact`, its low-power revision `gemv_compact_lp` and the parity-protected derivative `gemv_ras`,
-which is being added now.
+`gemv_compact`, its low-power revision `gemv_compact_lp` and the parity-protected derivative `gemv_ras`
+(256x34 banks with parity on every stored weight word and ROB entry, and a poisoned result for a bad read).
 
 <img src="doc/gemv_layout.png" width="480" alt="Routed gemv, 172.5 x 133.7 um: banks west in mirrored pairs, hub, eight lanes, reorder buffer east">
 
@@ -15,27 +15,27 @@ which is being added now.
 
 | Item | Target | gemv | gemv_fast | ECO 1 | Revision B | ECO 2 | Compact | Compact LP | Parity |
 |---|---|---|---|---|---|---|---|---|---|
-| Run | | 011 | 012 | 014 | 016 | 020 | 023 | 025 | pending |
-| Setup slack, SS / TT / FF (ps) | met at 893 ps, 5% OCV | +14.3 / +130.1 / +192.2 | +29.4 / +136.9 / +186.4 | +12.8 / +130.6 / +191.9 | +20.6 / +133.9 / +192.0 | +20.6 / +134.7 / +192.7 | +19.7 / +141.0 / +198.2 | +31.7 / +141.6 / +199.7 | |
-| Hold slack, FF / SS (ps) | met, 8 ps uncertainty | +10.5 / +24.9 | +12.6 / +32.3 | +10.5 / +24.8 | +10.0 / +25.7 | +10.0 / +25.7 | +14.6 / +33.5 | +15.6 / +36.8 | |
-| Shift setup, SS (ps) | 200 MHz | +1,902.7 | +2,052.7 | +1,901.5 | +2,053.0 | +2,052.2 | +1,925.7 | +1,971.0 | |
-| Port skew, func SS (ps) | within 44.65 | 15.4 | 16.8 | 16.0 | 11.9 | 11.9 | 13.2 | 24.1 | |
-| Cycles per row, workload / worst | at most 12 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | |
-| Routed cells (taps and fill aside) | about 48,000 | 49,481 | 49,411 | 49,524 | 50,945 | 50,945 | 51,376 | 49,403 | |
-| Die (um2) | 1.3:1; compact at most 18,440 | 23,051 | 23,051 | 23,051 | 23,051 | 23,051 | 18,360 | 18,360 | |
-| Starting / routed utilization | 46% start | 46.0% / 51.7% | 46.2% / 51.3% | 46.0% / 51.7% | 46.0% / 52.5% | 46.0% / 52.5% | 58.2% / 66.5% | 58.2% / 65.0% | |
-| Router violations, DRC, LVS shorts and opens | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | |
-| SLVT share | at most 25% | 0% | 7.57% | 0% | 0% | 0% | 0% | 0% | |
-| Static IR drop, VDD / VSS | at most 3% | 0.89% / 0.87% | 0.95% / 0.93% | 0.89% / 0.87% | 0.89% / 0.87% | 0.89% / 0.87% | 1.15% / 1.22% | 0.69% / 0.75% | |
-| Power, sustained workload (mW) | 1.2 mW a bank, 0.8 mW ROB for IR; LP at most 51.0 | 56.2 | 60.1 | 56.2 | 56.9 | 56.9 | 56.7 | 47.8 | |
-| Idle power of the standard cells | at most 15% of full load | 1.29% | 1.75% | 1.29% | 1.29% | 1.29% | 1.07% | 1.19% | |
-| Standard cells, full load / idle (mW) | LP at most 16.3 / 0.194 | | | | | | 18.11 / 0.194 | 16.19 / 0.193 | |
-| Scan chains, flops a chain | full scan | 8, 1,154-1,155 | 8, 1,153-1,156 | 8, 1,154-1,155 | 8, 1,164-1,167 | 8, 1,164-1,167 | 8, 1,162-1,165 | 8, 1,162-1,165 | |
-| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% | 100% | 100% | |
-| Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | |
-| Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | 18.6 | |
+| Run | | 011 | 012 | 014 | 016 | 020 | 023 | 025 | 027 |
+| Setup slack, SS / TT / FF (ps) | met at 893 ps, 5% OCV | +14.3 / +130.1 / +192.2 | +29.4 / +136.9 / +186.4 | +12.8 / +130.6 / +191.9 | +20.6 / +133.9 / +192.0 | +20.6 / +134.7 / +192.7 | +19.7 / +141.0 / +198.2 | +31.7 / +141.6 / +199.7 | +12.5 / +144.2 / +203.8 |
+| Hold slack, FF / SS (ps) | met, 8 ps uncertainty | +10.5 / +24.9 | +12.6 / +32.3 | +10.5 / +24.8 | +10.0 / +25.7 | +10.0 / +25.7 | +14.6 / +33.5 | +15.6 / +36.8 | +15.3 / +33.4 |
+| Shift setup, SS (ps) | 200 MHz | +1,902.7 | +2,052.7 | +1,901.5 | +2,053.0 | +2,052.2 | +1,925.7 | +1,971.0 | +1,835.0 |
+| Port skew, func SS (ps) | within 44.65 | 15.4 | 16.8 | 16.0 | 11.9 | 11.9 | 13.2 | 24.1 | 18.8 |
+| Cycles per row, workload / worst | at most 12 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 | 9.94 / 11.66 |
+| Routed cells (taps and fill aside) | about 48,000 | 49,481 | 49,411 | 49,524 | 50,945 | 50,945 | 51,376 | 49,403 | 50,576 |
+| Die (um2) | 1.3:1; compact at most 18,440 | 23,051 | 23,051 | 23,051 | 23,051 | 23,051 | 18,360 | 18,360 | 18,360 |
+| Starting / routed utilization | 46% start | 46.0% / 51.7% | 46.2% / 51.3% | 46.0% / 51.7% | 46.0% / 52.5% | 46.0% / 52.5% | 58.2% / 66.5% | 58.2% / 65.0% | 60.0% / 67.4% |
+| Router violations, DRC, LVS shorts and opens | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| SLVT share | at most 25% | 0% | 7.57% | 0% | 0% | 0% | 0% | 0% | 0% |
+| Static IR drop, VDD / VSS | at most 3% | 0.89% / 0.87% | 0.95% / 0.93% | 0.89% / 0.87% | 0.89% / 0.87% | 0.89% / 0.87% | 1.15% / 1.22% | 0.69% / 0.75% | 0.83% / 0.83% |
+| Power, sustained workload (mW) | 1.2 mW a bank, 0.8 mW ROB for IR; LP at most 51.0 | 56.2 | 60.1 | 56.2 | 56.9 | 56.9 | 56.7 | 47.8 | 48.1 |
+| Idle power of the standard cells | at most 15% of full load | 1.29% | 1.75% | 1.29% | 1.29% | 1.29% | 1.07% | 1.19% | 1.19% |
+| Standard cells, full load / idle (mW) | LP at most 16.3 / 0.194 | | | | | | 18.11 / 0.194 | 16.19 / 0.193 | 16.54 / 0.197 |
+| Scan chains, flops a chain | full scan | 8, 1,154-1,155 | 8, 1,153-1,156 | 8, 1,154-1,155 | 8, 1,164-1,167 | 8, 1,164-1,167 | 8, 1,162-1,165 | 8, 1,162-1,165 | 8, 1,171-1,173 |
+| Coverage, lines and branches | 90% | 100% | 100% | 100% | 100% | 100% | 100% | 100% | 100% |
+| Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
+| Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | 18.6 | 17.8 |
 
-Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`) and 025 (`307c4ce`), each a layout, its whole sign-off run (SIGNOFF PASS) and own checks. `doc/building.rst` notes what the figures mean.
+Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, sign-off configuration at `223c8b5`), each a layout, its whole sign-off run and own checks; each ended in SIGNOFF PASS but 027, whose state is given under Status. `doc/building.rst` notes what the figures mean.
 
 ## Status
 
@@ -46,8 +46,17 @@ were not repeated there. Every released level has a `--release` run that ended i
 every target in the table but the one below, `signoff/pending` is empty, and `doc/releases.rst` has the
 history.
 
+The parity-protected derivative (`gemv_ras`, run 027, `runs/027-ras.rst`) is laid out in the low-power
+revision's die and pins and its whole sign-off run is recorded there. It is not released: release 1.7 (a
+clone beside the lock, `--release`, and the seven released levels rebuilt from the same checkout) has not
+been made.
+
 Open:
 
+* `gemv_ras` is not released, and the released levels were not rebuilt from its checkout (`runs/027-ras.rst`).
+* `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided twice, without its stage hints (`runs/027-ras.rst`, Own checks).
+* `gemv_ras` starts at 60.0% utilization with the wider banks, and its lanes' placement region is 2.27 um narrower (`doc/plan.rst`, Parity-protected derivative).
+* `gemv_ras`: the stored parity covers the banks and ROB entries only; the slice registers, pipeline and control flops and address faults are not covered (`doc/interface.rst`, Parity-protected derivative).
 * The compact derivative and its low-power revision start at 58.2% utilization, not 46%, since their die bound leaves no larger core (`doc/plan.rst`, Compact derivative).
 * Sign-off's `rtl` check leaves about 800 of 9,334 register next states of each level to random runs (`doc/handoff.rst`, Compare points left to random runs).
 * The own proof ended undecided on the released, ECO 1 and ECO 2 routed netlists and proved `gemv_fast` only on its placed netlist, so those levels rest on sign-off's `equiv` from routed netlist to synthesis (`runs/009-equivalence.rst`).
@@ -62,9 +71,9 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `97affb0` it passed its
-23 steps in 324 s on the 15-core machine, and the parity-protected derivative has since added five untimed
-steps. `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
+The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `37d130b`, with an empty
+HOME, it passed its 28 steps in 508 s on the 15-core machine, with a whole sign-off run of `gemv_ras`
+running beside it (run 027). `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
 `doc/building.rst` gives the steps, build folders, build order, thread counts and where things are.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is

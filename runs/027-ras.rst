@@ -18,8 +18,30 @@ violations and +18.6 ps setup, +16.0 ps hold at FF after the ECO stage (flow tim
 Sign-off
 --------
 
-``signoff run signoff/gemv_ras.toml -j 4 --record`` (``build/ras/signoff/gemv_ras``): see the result
-below. A first whole run (``build/ras/signoff/trial1``, before the fault phase and the faults were in the
+``signoff run signoff/gemv_ras.toml -j 4 --record`` (``build/ras/signoff/gemv_ras``, configuration at
+commit ``223c8b5``, the same layout) ended in SIGNOFF FAIL: 29 checks passed, ``record`` wrote its 17
+figures (``runs/signoff.csv``), and ``faults`` passed 62 of its 70 planted changes. The other eight
+(``row_flag_*``, the last drawn) did not fail for a reason of the design: their copies' bench builds
+stopped with "No space left on device" when the disk filled with the check's copies of the project, and
+the check then stopped with an internal error on an empty result. The level is therefore not signed off.
+The faults check must run again on a disk with room (about 40 GB were freed after the run).
+
+.. code-block:: text
+
+   FAIL  faults       62 of 70 items passed, 1142 s
+           fail row_flag_or_as_xor: no item of bench went from pass to fail (error run: make exited
+           with 2: Vbench__main.cpp:39:1: fatal error: error writing to /tmp/cc9AiOug.s: No space left
+           on device; ...)
+   PASS  mutants      2 of 2 items passed, 1997 s
+   SIGNOFF FAIL gemv_ras (not signed off): 29 passed; failed: faults; not applicable: antenna,
+   rebuilt, levels, record
+
+With the fault phase in the bench, the two survivors of the trial run in the new logic (``read_error``
+stuck at 0, and the ``hold_poison`` load condition stuck at 1) are caught; the survivors are the same three
+as the low-power revision's (13, 29 and 108 here: a clock gate's test pin, the dispatcher's serve mask and
+the power unit's idle term), with 28 of 30 and 19 of 20 caught. Coverage is 100% of lines and branches.
+
+A first whole run (``build/ras/signoff/trial1``, before the fault phase and the faults were in the
 configuration) passed 28 checks and failed two: ``record`` (no row yet) and ``frozen``, whose start, the
 low-power revision's DEF, names the 256x32 bank that this configuration has no abstract for. Its database
 could not serve either (written by a newer database schema than sign-off reads). The start is now a copy

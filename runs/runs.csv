@@ -47,3 +47,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 026,2026-12-24,287f874,sign-off (whole and release),31.7,0.0,15.6,0,0,8133,49403,release 1.6 from a clone beside the lock: all seven layouts rebuilt to their final.def; gemv_compact_lp whole and --release SIGNOFF PASS with own checks after the spare self-test fix; whole runs of gemv gemv_fast gemv_eco1 gemv_b gemv_b_eco2 gemv_compact SIGNOFF PASS with lock (026-release-1.6.rst)
 027a,2026-12-24,97f3b30,global route (flow timing),1.5,0.0,33.6,0,-,-,-,parity-protected derivative first layout: 22 gcell edges over adjusted capacity (run 025: 8); placed WNS +24.2 ps ideal clocks (025: +54.2) (027-ras.rst)
 027b,2026-12-24,97f3b30,sign-off (whole),12.5,0.0,15.3,0,0,8258,50576,parity-protected derivative trial before the fault phase: 28 passed; frozen failed (start DEF names the 256x32 bank) and record (no row); power_mw 48.13 (027-ras.rst)
+027,2026-12-24,223c8b5,sign-off (whole),12.5,0.0,15.3,0,0,8258,50576,parity-protected derivative: SIGNOFF FAIL; 29 passed; faults 62 of 70 (8 stopped by a full disk); record wrote its row; power_mw 48.13; own standard cells 16.54 mW full load and 0.197 mW idle (027-ras.rst)

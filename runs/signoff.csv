@@ -135,3 +135,20 @@ gemv_fast,setup_slack_ns,0.029421
 gemv_fast,synth_cells,38562
 gemv_fast,timed_endpoints,49305
 gemv_fast,wire_length_um,571872
+gemv_ras,bench_cycles_per_row,9.94
+gemv_ras,bench_idle_end_ns,11187
+gemv_ras,bench_idle_start_ns,9401
+gemv_ras,bench_load_end_ns,9320
+gemv_ras,bench_load_start_ns,647
+gemv_ras,cell_area_um2,8258.14
+gemv_ras,core_area_um2,17198.5
+gemv_ras,die_area_um2,18360
+gemv_ras,excepted_endpoints,0
+gemv_ras,exceptions,1
+gemv_ras,hold_slack_ns,0.015286
+gemv_ras,period_ns,0.893
+gemv_ras,power_mw,48.1291
+gemv_ras,setup_slack_ns,0.012467
+gemv_ras,synth_cells,39090
+gemv_ras,timed_endpoints,49922
+gemv_ras,wire_length_um,574841

@@ -35,7 +35,7 @@ grade `gemv_fast`, ECO 1 `gemv_eco1`, revision B `gemv_b`, ECO 2 `gemv_b_eco2`, 
 | Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
 | Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | 18.6 | 17.8 |
 
-Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, sign-off configuration at `223c8b5`), each a layout, its whole sign-off run and own checks; each ended in SIGNOFF PASS but 027, whose state is given under Status. `doc/building.rst` notes what the figures mean.
+Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, sign-off configuration at `223c8b5`), each a layout, its whole sign-off run and own checks; each ended in SIGNOFF PASS but 027 (Status). `doc/building.rst` notes what the figures mean.
 
 ## Status
 
@@ -47,12 +47,14 @@ every target in the table but the one below, `signoff/pending` is empty, and `do
 history.
 
 The parity-protected derivative (`gemv_ras`, run 027, `runs/027-ras.rst`) is laid out in the low-power
-revision's die and pins and its whole sign-off run is recorded there. It is not released: release 1.7 (a
-clone beside the lock, `--release`, and the seven released levels rebuilt from the same checkout) has not
-been made.
+revision's die and pins. Its whole sign-off run ended in SIGNOFF FAIL with 29 checks passed: `faults`
+caught 62 of its 70 planted changes, and the other eight stopped when the disk filled with the check's
+copies, so the level is not signed off. It is not released: release 1.7 (a clone beside the lock,
+`--release`, and the seven released levels rebuilt from the same checkout) has not been made.
 
 Open:
 
+* `gemv_ras` is not signed off: sign-off's `faults` check must run again with disk room for its copies (`runs/027-ras.rst`, Sign-off).
 * `gemv_ras` is not released, and the released levels were not rebuilt from its checkout (`runs/027-ras.rst`).
 * `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided twice, without its stage hints (`runs/027-ras.rst`, Own checks).
 * `gemv_ras` starts at 60.0% utilization with the wider banks, and its lanes' placement region is 2.27 um narrower (`doc/plan.rst`, Parity-protected derivative).

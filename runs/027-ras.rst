@@ -24,7 +24,9 @@ figures (``runs/signoff.csv``), and ``faults`` passed 62 of its 70 planted chang
 (``row_flag_*``, the last drawn) did not fail for a reason of the design: their copies' bench builds
 stopped with "No space left on device" when the disk filled with the check's copies of the project, and
 the check then stopped with an internal error on an empty result. The level is therefore not signed off.
-The faults check must run again on a disk with room (about 40 GB were freed after the run).
+The faults check must run again on a disk with room (about 40 GB were freed after the run). A separate
+``--only faults`` run on the same configuration (``build/ras/signoff-faults``) caught all 70 planted
+changes (PASS, 1,338 s, verdict PARTIAL since it runs one check); it does not stand in for the whole run.
 
 .. code-block:: text
 

@@ -536,7 +536,7 @@ equivalence-revision: $(NETLIST) $(SYN_DIR)/reset_registers.txt
 	$(if $(REVISION_OF),,$(error GRADE $(GRADE) is no revision of another level))
 	$(MAKE) syn GRADE=$(REVISION_OF)
 	@mkdir -p $(EQ_DIR)
-	$(if $(REVISION_PROOF),$(MAKE) equivalence-against SYN_DIR=$(abspath $(PROOF_DIR))/syn NETLIST=$(PROOF_DIR)/narrow.v \
+	$(if $(REVISION_PROOF),$(MAKE) equivalence-against SYN_DIR=$(abspath $(PROOF_DIR))/narrow NETLIST=$(PROOF_DIR)/narrow/$(DESIGN_TOP).v \
 	  MACRO_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_256x34.lib $(LIB_DIR)/fakeregfile_64x64.lib",$(call run_equivalence_against,$(REVISION_SYN_DIR)))
 
 .PHONY: equivalence-against
@@ -548,7 +548,8 @@ equivalence-against:
 # proof copy: its RTL with the ROB's poison tied to 0 is synthesized under
 # build/ras/proof, and the netlist's bank macros are narrowed to 32 bits and
 # its ROB bits 47:46 written 0 (scripts/narrow_macros.py), since the earlier
-# level has no such pins or bits.
+# level has no such pins or bits. The synthesis stage netlists that guide the
+# proof are narrowed the same way into build/ras/proof/narrow/stages.
 ifneq ($(REVISION_PROOF),)
 PROOF_DIR := $(BUILD_DIR)/proof
 PROOF_RTL := $(addprefix $(PROOF_DIR)/src/,$(RTL_BASE) $(ECO_NEW_RTL))
@@ -562,7 +563,8 @@ proof-netlist: eco-sources
 	  cmp -s $$file $(PROOF_DIR)/src/rtl/$$(basename $$file) || cp $$file $(PROOF_DIR)/src/rtl/; done
 	@rm -rf $(PROOF_DIR)/new
 	$(MAKE) syn SYN_DIR=$(abspath $(PROOF_DIR))/syn STAMP_DIR=$(PROOF_DIR)/stamps RTL_FILES="$(PROOF_RTL)"
-	$(PYTHON) scripts/narrow_macros.py netlist $(PROOF_DIR)/syn/$(DESIGN_TOP).v $(PROOF_DIR)/narrow.v
+	$(PYTHON) scripts/narrow_macros.py stages $(PROOF_DIR)/syn/stages $(PROOF_DIR)/narrow/stages
+	$(PYTHON) scripts/narrow_macros.py netlist $(PROOF_DIR)/syn/$(DESIGN_TOP).v $(PROOF_DIR)/narrow/$(DESIGN_TOP).v
 
 equivalence-revision: proof-netlist
 endif

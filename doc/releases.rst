@@ -10,6 +10,37 @@ as not applicable, which is no pass: release 1.5's first whole runs did so, and 
 clone, the new level runs ``make signoff GRADE=X`` and ``signoff run signoff/X.toml --release``, and
 every released level is rebuilt with ``make gds`` and its ``final.def`` compared with the recorded sum.
 
+Release 1.7: parity-protected derivative
+----------------------------------------
+
+Release 1.7 is commit ``b3afe60``. It adds the parity-protected derivative, ``GRADE=gemv_ras``: the
+low-power revision's patched RTL with ``eco/ras_rtl.patch``, whose eight weight banks are 256x34 macros
+holding even parity on each 16-bit half of every word, and whose ROB entries hold parity over the entry
+and the row's poison flag in the macro's spare width. A row that reads a word failing its check leaves in
+its place with bit 46 inverted, so that the receiver's existing parity check flags it; no pin is added.
+It is laid out afresh in the low-power revision's die, pins and grid, and draws 48.13 mW in the sustained
+workload against 47.79 mW, at the same rate. Sign-off's ``faults`` check plants 70 changes of the parity
+logic, and the bench's fault phase (``eco/ras_bench.patch``, behind ``+faults=1``) catches each.
+``rtl/``, ``tb/``, ``model/`` and the released levels' settings are unchanged.
+
+The release was built in a clone of commit ``b3afe60`` beside the lock (``signoff lock``: LOCK PASS).
+There every level rebuilt to its recorded ``final.def`` (``00b2467b...``, ``8bbafb87...``,
+``0272ebf9...``, ``c331d570...``, ``aee6d789...``, ``79612b3d...``, ``46c6164b...`` and, for the new
+level, run 027's ``7fe31e53...``). ``make signoff GRADE=gemv_ras`` ended its whole run in SIGNOFF PASS
+with 31 checks (``lock``, ``faults`` and ``record`` among them), and ``signoff run signoff/gemv_ras.toml
+--release`` passed with 31 checks. The whole sign-off runs of the seven earlier levels were repeated in
+the same clone, each ending in SIGNOFF PASS with ``lock`` judged (run 028, ``runs/028-release-1.7.rst``).
+Its own checks passed in the clone (Vt mix, scan chains and their shift simulation, the four-state run,
+idle ratio, spares and the checks' self-test) but the proof against the low-power revision, which ended
+undecided there as in run 027 and stays open. Commit ``c2e27ef``, after the release, changes only that
+proof's copy. ``make ci`` adds the derivative's bench with the fault phase, its flow through placement with
+the layout check, its proof and its early run (28 steps).
+
+.. figure:: gemv_ras_units.png
+   :width: 80%
+
+   The parity-protected derivative by unit, with the macros outlined (run 027)
+
 Release 1.6: low-power revision
 -------------------------------
 

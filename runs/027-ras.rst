@@ -23,10 +23,10 @@ commit ``223c8b5``, the same layout) ended in SIGNOFF FAIL: 29 checks passed, ``
 figures (``runs/signoff.csv``), and ``faults`` passed 62 of its 70 planted changes. The other eight
 (``row_flag_*``, the last drawn) did not fail for a reason of the design: their copies' bench builds
 stopped with "No space left on device" when the disk filled with the check's copies of the project, and
-the check then stopped with an internal error on an empty result. The level is therefore not signed off.
-The faults check must run again on a disk with room (about 40 GB were freed after the run). A separate
-``--only faults`` run on the same configuration (``build/ras/signoff-faults``) caught all 70 planted
-changes (PASS, 1,338 s, verdict PARTIAL since it runs one check); it does not stand in for the whole run.
+the check then stopped with an internal error on an empty result. That run did not sign the level off.
+A separate ``--only faults`` run on the same configuration (``build/ras/signoff-faults``) caught all 70
+planted changes (PASS, 1,338 s, verdict PARTIAL since it runs one check); it does not stand in for the
+whole run.
 
 .. code-block:: text
 
@@ -37,6 +37,32 @@ changes (PASS, 1,338 s, verdict PARTIAL since it runs one check); it does not st
    PASS  mutants      2 of 2 items passed, 1997 s
    SIGNOFF FAIL gemv_ras (not signed off): 29 passed; failed: faults; not applicable: antenna,
    rebuilt, levels, record
+
+With about 80 GB free, the whole run was repeated unchanged (run 027c: ``signoff run
+signoff/gemv_ras.toml -j 4 --record``, ``build/ras/signoff/gemv_ras``, at commit ``b3afe60``, whose
+layout, design file and sign-off configuration are those of ``223c8b5``). It ended in SIGNOFF PASS with
+30 checks; ``faults`` caught all 70 planted changes, and ``record`` wrote the same 17 figures again, so
+``runs/signoff.csv`` is unchanged. The level is signed off by this run; its release run is run 028
+(``runs/028-release-1.7.rst``). Excerpt of its report:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 145 s
+   PASS  lvs          7 of 7 items passed, 197 s
+   PASS  slack        36 of 36 items passed, 621 s
+   PASS  equiv        6 of 6 items passed, 826 s
+   PASS  power        3 of 3 items passed, 1121 s
+   PASS  ir           2 of 2 items passed, 1213 s
+   PASS  drc          3 of 3 items passed, 1289 s
+   PASS  gatesim      24 of 24 items passed, 1346 s
+   PASS  mutants      2 of 2 items passed, 1478 s
+   PASS  faults       70 of 70 items passed, 1418 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=48.129 period_ns=0.893 setup_slack_ns=0.012467 hold_slack_ns=0.015286 ...
+   SIGNOFF PASS gemv_ras: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The faults check copies the project once a planted change (about 220 MB each; 16 GB for the 70); after
+the run the copies' build folders were deleted and their logs kept.
 
 With the fault phase in the bench, the two survivors of the trial run in the new logic (``read_error``
 stuck at 0, and the ``hold_poison`` load condition stuck at 1) are caught; the survivors are the same three
@@ -138,12 +164,51 @@ scan-shift and four-state cases with the 256x32 model).
      - at most 15%
 
 Full load: sequential 5.40, combinational 6.93, clock 4.22 mW. Idle: sequential 0.0445, combinational
-0.0195, clock 0.1327 mW. The idle rise is about twice the leakage estimate; it was not split between the
-parity logic's leakage and the clock tree, which this layout drew afresh.
+0.0195, clock 0.1327 mW. The idle rise of 4.08 uW splits, from the two levels' idle reports
+(``power_idle.log`` of the idle-power check), into leakage and the clock tree's switching:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Idle, standard cells
+     - Run 025
+     - Run 027
+     - Change
+   * - Leakage (sequential, combinational, clock)
+     - 7.42 + 19.00 + 6.96 = 33.38 uW
+     - 7.80 + 19.52 + 7.39 = 34.71 uW
+     - +1.33 uW
+   * - Clock tree, internal and switching
+     - 54.70 + 66.61 uW
+     - 59.08 + 66.19 uW
+     - +3.96 uW
+   * - Flops, internal
+     - 37.94 uW
+     - 36.74 uW
+     - -1.21 uW
+
+What the parity logic adds to leakage is 1.33 uW (the plan estimated about 2 uW): 0.38 uW in flops
+(65 more), 0.52 uW in gates and 0.43 uW in the clock tree, which drives the added flops. The rest of the
+rise is the clock tree's internal power (+4.38 uW; its switching fell by 0.42 uW) in this layout's tree,
+drawn afresh, less 1.21 uW of the flops' internal power. With it, the level's idle
+figure, 0.1967 mW, lies above the low-power revision's 0.193 mW and its bound of 0.194 mW; the level's
+own bound is the idle ratio (1.19%, at most 15%), which holds.
 
 The own proof against the low-power revision (``make equivalence-revision``: the proof copy with
 ``arrive_poison`` tied to 0 and the macros narrowed) ran twice and ended undecided both times
 (``INCONCLUSIVE``, budget spent at 1,189 s and 1,162 s). Its stage ladder, written by synthesis of the proof
-copy, still names the 256x34 bank and finds no partner in the low-power revision's reference, so the proof
-ran without its hints. It is listed as open; sign-off's ``equiv`` and ``rtl`` prove the routed netlist
-equal to this level's synthesis and RTL.
+copy, still named the 256x34 bank and found no partner in the low-power revision's reference, so the proof
+ran without its hints. Commit ``c2e27ef`` narrows the stage netlists as the netlist is (their pins carry
+vector nets, part-selects and constants, which are expanded to bits). In a third run the ladder still
+took no stage, since in each the read data's bits 33:32 had lost their driver and reach compared points
+(budget spent at 1,213 s). With those bits tied to 0 the fourth run read the stages, but the ladder left
+56,914 compare
+points undecided and the search spent its share at 1,260 s (``INCONCLUSIVE``, exit 2), with 4,256
+registers unpaired
+(among them ``u_dispatch.pending``, unchanged by the patch) and a partial diagnosis naming
+``u_ingress.in_packet`` and ``u_ingress.beat``, whose RTL is also unchanged. Four attempts of two kinds
+have not decided it, and it stays open. The low-power revision's own proof against the compact
+derivative, with the same job file, took 28 s. What holds instead: sign-off's ``equiv`` and ``rtl``
+prove the routed netlist equal to this level's synthesis and RTL, and the locked bench, with ECO 1's and
+ECO 2's bench patches, is bit-exact on it.

@@ -35,28 +35,23 @@ grade `gemv_fast`, ECO 1 `gemv_eco1`, revision B `gemv_b`, ECO 2 `gemv_b_eco2`, 
 | Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
 | Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | 18.6 | 17.8 |
 
-Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, sign-off configuration at `223c8b5`), each a layout, its whole sign-off run and own checks; each ended in SIGNOFF PASS but 027 (Status). `doc/building.rst` notes what the figures mean.
+Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, whole run 027c at `b3afe60`), each a layout, its whole sign-off run and own checks, each ended in SIGNOFF PASS. `doc/building.rst` notes what the figures mean.
 
 ## Status
 
-Release 1.6 is commit `287f874` (run 026, `runs/026-release-1.6.rst`). In a clone beside the lock all seven
-layouts rebuilt to their recorded `final.def`, and every whole sign-off run (with `lock` judged), the
-low-power revision's `--release` run and its own checks ended in a pass. The six earlier levels' own checks
-were not repeated there. Every released level has a `--release` run that ended in SIGNOFF PASS and meets
-every target in the table but the one below, `signoff/pending` is empty, and `doc/releases.rst` has the
-history.
-
-The parity-protected derivative (`gemv_ras`, run 027, `runs/027-ras.rst`) is laid out in the low-power
-revision's die and pins. Its whole sign-off run ended in SIGNOFF FAIL with 29 checks passed: `faults`
-caught 62 of its 70 planted changes, and the other eight stopped when the disk filled with the check's
-copies, so the level is not signed off. It is not released: release 1.7 (a clone beside the lock,
-`--release`, and the seven released levels rebuilt from the same checkout) has not been made.
+Release 1.7 is commit `b3afe60` (run 028, `runs/028-release-1.7.rst`). It adds the parity-protected
+derivative `gemv_ras` (run 027, `runs/027-ras.rst`), laid out in the low-power revision's die and pins. In a
+clone beside the lock all eight layouts rebuilt to their recorded `final.def`; the derivative's whole run
+and `--release` run ended in SIGNOFF PASS with its own checks but the proof below, and the whole runs of
+the seven earlier levels were repeated there, each ending in SIGNOFF PASS. Every released level has a
+`--release` run that ended in SIGNOFF PASS and meets every target in the table but the starting
+utilization of the compact levels (below), `signoff/pending` is
+empty, and `doc/releases.rst` has the history.
 
 Open:
 
-* `gemv_ras` is not signed off: sign-off's `faults` check must run again with disk room for its copies (`runs/027-ras.rst`, Sign-off).
-* `gemv_ras` is not released, and the released levels were not rebuilt from its checkout (`runs/027-ras.rst`).
-* `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided twice, without its stage hints (`runs/027-ras.rst`, Own checks).
+* `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided four times, the last with its stage hints read (`runs/027-ras.rst`, Own checks).
+* `gemv_ras`: its standard cells draw 16.54 mW at full load and 0.197 mW idle, above the low-power revision's 16.19 and 0.193 mW; the parity logic adds 1.33 uW of leakage (`runs/027-ras.rst`, Own checks).
 * `gemv_ras` starts at 60.0% utilization with the wider banks, and its lanes' placement region is 2.27 um narrower (`doc/plan.rst`, Parity-protected derivative).
 * `gemv_ras`: the stored parity covers the banks and ROB entries only; the slice registers, pipeline and control flops and address faults are not covered (`doc/interface.rst`, Parity-protected derivative).
 * The compact derivative and its low-power revision start at 58.2% utilization, not 46%, since their die bound leaves no larger core (`doc/plan.rst`, Compact derivative).
@@ -73,9 +68,9 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `37d130b`, with an empty
-HOME, it passed its 28 steps in 508 s on the 15-core machine, with a whole sign-off run of `gemv_ras`
-running beside it (run 027). `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
+The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `c2e27ef`, with an empty
+HOME, it passed its 28 steps in 420 s on the 15-core machine, with a whole sign-off run of `gemv`
+running beside it (run 028). `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
 `doc/building.rst` gives the steps, build folders, build order, thread counts and where things are.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is

@@ -1676,8 +1676,8 @@ no counterpart, and the ROB's ``wdata_in[47:46]`` written 0, as the low-power re
 error every output, register and remaining macro pin is the low-power revision's. It cannot show that the
 checkers detect anything, or that they never raise false poison: every new flop reaches only the tied or
 narrowed points. A parity polarity or bit-order slip, or a flag that sticks, poisons fault-free rows, which
-the locked bench fails on; the injection tests show detection. The proof has not been decided: four runs,
-the last with the synthesis stages narrowed as the netlist is, ended undecided within the budget (run
+the locked bench fails on; the injection tests show detection. The proof has not been decided: five runs,
+the last two with the synthesis stages narrowed as the netlist is, ended undecided within the budget (run
 027, Own checks), so this level rests on sign-off's ``equiv`` and ``rtl`` and on the locked bench.
 
 Placement and global route

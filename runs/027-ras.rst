@@ -207,8 +207,10 @@ took no stage, since in each the read data's bits 33:32 had lost their driver an
 points undecided and the search spent its share at 1,260 s (``INCONCLUSIVE``, exit 2), with 4,256
 registers unpaired
 (among them ``u_dispatch.pending``, unchanged by the patch) and a partial diagnosis naming
-``u_ingress.in_packet`` and ``u_ingress.beat``, whose RTL is also unchanged. Four attempts of two kinds
-have not decided it, and it stays open. The low-power revision's own proof against the compact
+``u_ingress.in_packet`` and ``u_ingress.beat``, whose RTL is also unchanged. A fifth run with twice the
+budget and 8 threads (``EQUIVALENCE_WALL_S=3600 NUM_THREADS=8``, 2,322 s) ended the same way: the search
+spent its share at 2,320 s and the ladder left the same 56,914 compare points undecided, so more time
+alone does not decide it. Five attempts of three kinds have not decided it, and it stays open. The low-power revision's own proof against the compact
 derivative, with the same job file, took 28 s. What holds instead: sign-off's ``equiv`` and ``rtl``
 prove the routed netlist equal to this level's synthesis and RTL, and the locked bench, with ECO 1's and
 ECO 2's bench patches, is bit-exact on it.

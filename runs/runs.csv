@@ -50,3 +50,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 027,2026-12-24,223c8b5,sign-off (whole),12.5,0.0,15.3,0,0,8258,50576,parity-protected derivative: SIGNOFF FAIL; 29 passed; faults 62 of 70 (8 stopped by a full disk); record wrote its row; power_mw 48.13; own standard cells 16.54 mW full load and 0.197 mW idle (027-ras.rst)
 027c,2026-12-24,b3afe60,sign-off (whole),12.5,0.0,15.3,0,0,8258,50576,parity-protected derivative whole run repeated with disk room: SIGNOFF PASS; 30 passed; faults 70 of 70 in 1418 s; record wrote the same 17 figures (027-ras.rst)
 028,2026-12-24,b3afe60,sign-off (whole and release),12.5,0.0,15.3,0,0,8258,50576,release 1.7 from a clone beside the lock: all eight layouts rebuilt to their final.def; gemv_ras whole and --release SIGNOFF PASS (31 checks; faults 70 of 70; record 19 of 19) with own checks but the proof (undecided); whole runs of gemv gemv_fast gemv_eco1 gemv_b gemv_b_eco2 gemv_compact gemv_compact_lp SIGNOFF PASS with lock (028-release-1.7.rst)
+027d,2026-12-24,c2e27ef,own proof (against the low-power revision),-,-,-,-,-,-,-,parity-protected derivative proof copy with narrowed stage hints: INCONCLUSIVE twice (1800 s budget at 4 threads; 3600 s at 8 threads); 56914 compare points undecided by the ladder (027-ras.rst)

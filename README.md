@@ -50,7 +50,7 @@ empty, and `doc/releases.rst` has the history.
 
 Open:
 
-* `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided four times, the last with its stage hints read (`runs/027-ras.rst`, Own checks).
+* `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided five times, the last two with its stage hints read (`runs/027-ras.rst`, Own checks).
 * `gemv_ras`: its standard cells draw 16.54 mW at full load and 0.197 mW idle, above the low-power revision's 16.19 and 0.193 mW; the parity logic adds 1.33 uW of leakage (`runs/027-ras.rst`, Own checks).
 * `gemv_ras` starts at 60.0% utilization with the wider banks, and its lanes' placement region is 2.27 um narrower (`doc/plan.rst`, Parity-protected derivative).
 * `gemv_ras`: the stored parity covers the banks and ROB entries only; the slice registers, pipeline and control flops and address faults are not covered (`doc/interface.rst`, Parity-protected derivative).

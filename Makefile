@@ -567,6 +567,45 @@ proof-netlist: eco-sources
 	$(PYTHON) scripts/narrow_macros.py netlist $(PROOF_DIR)/syn/$(DESIGN_TOP).v $(PROOF_DIR)/narrow/$(DESIGN_TOP).v
 
 equivalence-revision: proof-netlist
+
+# MODULE-BY-MODULE PROOF
+# The flat proof above ends undecided: its stage hints come from this level's own
+# reference, whose registers are numbered apart from the earlier level's. Here each
+# module that the parity patch leaves untouched must be identical in text, and each
+# changed module (the top among them) is proved against its low-power counterpart
+# on the low-power ports, with the untouched modules inside the top as boxes. The
+# proof copy narrows the bank macro, writes the ROB entry's poison and parity bits
+# as 0 and ties the arriving row's poison to 0 (scripts/module_proof.py). Every
+# unit's netlist is also proved against the proof copy's own RTL. The earlier
+# level's patched sources are written into the proof's own folder, so that the
+# proof never rewrites another level's build beside it.
+MODULE_PROOF_DIR   := $(BUILD_DIR)/module_proof
+REVISION_RTL       := $(MODULE_PROOF_DIR)/revision/rtl
+MODULE_PROOF_JOBS  ?= 2
+MODULE_PROOF        = PROOF_MACRO_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib" \
+  $(PYTHON) scripts/module_proof.py
+
+.PHONY: module-proof module-proof-selftest
+module-proof: eco-sources
+	$(MAKE) eco-sources GRADE=$(REVISION_OF) ECO_SOURCE_DIR=$(abspath $(MODULE_PROOF_DIR))/revision
+	$(PYTHON) scripts/module_proof.py text $(REVISION_RTL) $(ECO_SOURCE_DIR)/rtl proof/units.txt | tee $(MODULE_PROOF_DIR)/text.txt
+	$(PYTHON) scripts/module_proof.py copy $(ECO_SOURCE_DIR)/rtl $(MODULE_PROOF_DIR)/copy
+	$(MODULE_PROOF) run $(REVISION_RTL) $(MODULE_PROOF_DIR)/copy proof/units.txt $(MODULE_PROOF_DIR)/units $(MODULE_PROOF_DIR)/summary.txt --jobs $(MODULE_PROOF_JOBS)
+
+# The text check must find a changed line in an untouched module, and the proof a
+# wrong term planted in the lane.
+module-proof-selftest: eco-sources
+	$(MAKE) eco-sources GRADE=$(REVISION_OF) ECO_SOURCE_DIR=$(abspath $(MODULE_PROOF_DIR))/revision
+	@rm -rf $(MODULE_PROOF_DIR)/selftest && mkdir -p $(MODULE_PROOF_DIR)/selftest
+	@cp -r $(ECO_SOURCE_DIR)/rtl $(MODULE_PROOF_DIR)/selftest/changed
+	@sed -i '0,/assign /s//assign \/\* changed \*\/ /' $(MODULE_PROOF_DIR)/selftest/changed/gemv_reset.sv
+	@if $(PYTHON) scripts/module_proof.py text $(REVISION_RTL) $(MODULE_PROOF_DIR)/selftest/changed proof/units.txt \
+	  > $(MODULE_PROOF_DIR)/selftest/text.txt; then cat $(MODULE_PROOF_DIR)/selftest/text.txt; \
+	  echo "module proof self-test FAIL: a changed untouched module passed the text check"; exit 1; fi
+	@grep '^FAIL' $(MODULE_PROOF_DIR)/selftest/text.txt
+	$(PYTHON) scripts/module_proof.py copy --plant $(ECO_SOURCE_DIR)/rtl $(MODULE_PROOF_DIR)/selftest/copy
+	$(MODULE_PROOF) selftest $(REVISION_RTL) $(MODULE_PROOF_DIR)/selftest/copy proof/units.txt \
+	  $(MODULE_PROOF_DIR)/selftest/units
 endif
 
 equivalence-selftest: $(EQ_NETLIST) $(SYN_DIR)/reset_registers.txt
@@ -648,6 +687,10 @@ ifeq ($(GRADE),gemv)
   CI_FUNCTION := lock,design,bench,coverage,mutants
   CI_PROOF    := equivalence equivalence-selftest
   CI_CHECKS   := vt-mix scan-shift xprop xprop-placed
+else ifeq ($(GRADE),gemv_ras)
+  CI_FUNCTION := lock,design,bench
+  CI_PROOF    := equivalence module-proof module-proof-selftest
+  CI_CHECKS   := vt-mix
 else
   CI_FUNCTION := lock,design,bench
   CI_PROOF    := equivalence
@@ -721,7 +764,7 @@ endif
 
 signoff-checks:
 	$(MAKE) vt-mix scan-shift xprop-placed idle-power checks-selftest $(if $(SPARE_STAGE),spares) $(if $(METAL_ECO),mask-layers) \
-	  $(if $(REVISION_OF),equivalence-revision) CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
+	  $(if $(REVISION_OF),$(if $(REVISION_PROOF),module-proof module-proof-selftest,equivalence-revision)) CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
 
 # The layer comparison finds a shape added to one layer of a copy, and fails on
 # a file that it cannot read.

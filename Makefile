@@ -634,6 +634,7 @@ clean-layout:
 	  $(STAMP_DIR)/equivalence.sha256
 
 include scripts/checks.mk
+include formal/formal.mk
 
 # SIGN-OFF
 # The machine's sign-off command judges what the flow builds; each group run gets
@@ -690,7 +691,7 @@ ifeq ($(GRADE),gemv)
 else ifeq ($(GRADE),gemv_ras)
   CI_FUNCTION := lock,design,bench
   CI_PROOF    := equivalence module-proof module-proof-selftest
-  CI_CHECKS   := vt-mix
+  CI_CHECKS   := vt-mix skid-proof skid-proof-selftest
 else
   CI_FUNCTION := lock,design,bench
   CI_PROOF    := equivalence
@@ -764,7 +765,7 @@ endif
 
 signoff-checks:
 	$(MAKE) vt-mix scan-shift xprop-placed idle-power checks-selftest $(if $(SPARE_STAGE),spares) $(if $(METAL_ECO),mask-layers) \
-	  $(if $(REVISION_OF),$(if $(REVISION_PROOF),module-proof module-proof-selftest,equivalence-revision)) CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
+	  $(if $(REVISION_OF),$(if $(REVISION_PROOF),module-proof module-proof-selftest skid-proof skid-proof-selftest,equivalence-revision)) CHECKS_PLACED=$(PNR_DIR)/final CHECKS_SPEF=$(HANDOFF_DIR)/$(GRADE)_SS.spef
 
 # The layer comparison finds a shape added to one layer of a copy, and fails on
 # a file that it cannot read.

@@ -282,6 +282,16 @@
    assign output_drained = credit == 2'd2;
  
    always_ff @(posedge clk_core) begin
+@@ -226,6 +233,9 @@
+         else $error("reorder read met a write on slot %0d", read_slot);
+       assert (!(arrive && r_valid && skid_valid && !pop))
+         else $error("result written into a full output buffer");
++      // Credits keep the skid entry empty at every arrival (proved in formal/skid.sby).
++      assert (!(arrive && skid_valid))
++        else $error("result arrived at a full skid entry");
+     end
+   end
+ 
 --- a/rtl/gemv_rob_sram.sv
 +++ b/rtl/gemv_rob_sram.sv
 @@ -1,4 +1,5 @@

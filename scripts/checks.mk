@@ -50,6 +50,21 @@ checks-selftest:
 REPORT_DIR := $(BUILD_DIR)/reports
 PATH_RUNS  := func:SS:setup func:FF:hold shift:FF:hold
 
+# The worst setup path from one input port of the routed layout, with its pins,
+# on the sign-off run's SS parasitics where that run has written them (else the
+# flow's), for scripts/path_terms.py.
+PATH_PORT      ?= r_ready
+PATH_SPEF      ?= $(firstword $(wildcard $(BUILD_DIR)/signoff/$(GRADE)/parasitics/SS.spef) $(PNR_DIR)/final_SS.spef)
+
+.PHONY: port-path
+port-path: $(PNR_DIR)/final.def
+	@mkdir -p $(REPORT_DIR)
+	DEF_FILE=$(PNR_DIR)/final.def SPEF_FILE=$(PATH_SPEF) PATH_SDC=$(SDC_FUNC) PATH_PORT=$(PATH_PORT) \
+	  openroad -threads $(CHECKS_THREADS) -no_splash -exit scripts/port_path.tcl > $(REPORT_DIR)/port_path_$(PATH_PORT).rpt 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/port_path_$(PATH_PORT).rpt; exit 1; }
+	@echo "$(REPORT_DIR)/port_path_$(PATH_PORT).rpt from $(PATH_SPEF)"
+	$(PYTHON) scripts/path_terms.py $(GRADE) $(REPORT_DIR)/port_path_$(PATH_PORT).rpt
+
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(REPORT_DIR)

@@ -127,10 +127,78 @@ outline, pins and ports untouched; ``frozen`` then passed (3 of 3).
      - 18.8 ps
 
 The worst setup path in the flow's timing is ``r_ready`` to ``u_rob.r_data[26]`` (+18.6 ps), the result
-port's, as in run 025; sign-off's worst setup slack is +12.5 ps with its own parasitics. The parity
+port's, as in run 025; sign-off's worst setup slack is +12.5 ps with its own parasitics (see Setup at the
+result port below). The parity
 logic adds 642 cells in synthesis and 1,173 placed cells; the placed figure was not split by kind.
 ``power_mw`` rises by 0.34 mW: clock +0.17, sequential +0.07, combinational +0.08 and macros +0.01 mW,
 with leakage unchanged at sign-off's precision.
+
+Setup at the result port
+------------------------
+
+Sign-off's worst setup slack at SS fell from +31.7 ps (run 025, ``r_ready`` to ``u_rob.r_data[6]``) to
++12.5 ps here (``r_ready`` to ``u_rob.r_data[26]``). The two paths were timed again from the routed DEFs
+and sign-off's SS parasitics of the release 1.7 clone (run 027e: ``make port-path`` with
+``scripts/port_path.tcl``, the kit's libraries, the levels' own constraints), which reproduces sign-off's
+slacks (+31.73 and +12.47 ps), and split into their terms by ``scripts/path_terms.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Term (ps)
+     - Run 025
+     - Run 027
+     - Change
+   * - Port budget reference, clock arrival
+     - 323.6
+     - 313.2
+     - -10.4
+   * - External delay of ``r_ready``
+     - 445.0
+     - 445.0
+     -
+   * - Data path, cells (port included)
+     - 299.4 (8 cells)
+     - 327.0 (10 cells)
+     - +27.6
+   * - Data path, wires
+     - 3.2
+     - 4.5
+     - +1.2
+   * - Capture clock at the ``r_data`` flop
+     - 271.6
+     - 271.2
+     - -0.4
+   * - Setup time
+     - 34.7
+     - 35.1
+     - +0.4
+   * - Slack
+     - +31.7
+     - +12.5
+     - -19.3
+
+The cells make the drop. Hold repair put three buffers on the port's net where run 025 has two
+(``hold8408``, ``hold11003``, ``hold11004``: 110.9 ps against 82.8 ps, +28.1 ps), and the routed layout
+does not need the third: the worst hold path from ``r_ready`` at FF (flow parasitics) keeps 61.7 ps of
+slack here against 31.4 ps in run 025. The net that steers the 32 ``r_data`` enables is driven by an
+``INVx1`` and a ``BUFx6f`` in place of one ``INVx4`` (+11.2 ps). The port buffer (-7.8 ps) and the ROB's
+three gates before that net (-2.9 ps) give a little back. The redrawn clock tree's mean arrival, from
+which the port budgets count, is 10.4 ps earlier and returns that much to the path. Wires, capture clock
+and setup time change by about 1 ps.
+
+.. code-block:: text
+
+   run 025: r_ready  hold7820 BUFx4 40.9  input4000 BUFx3 31.7  hold10898 BUFx4 41.9
+            OAI21x1 29.0  OAI22x1 25.9  AO21x2 55.2  INVx4 (32 loads) 39.2  AO22x1 33.8
+   run 027: r_ready  hold8408 BUFx2 30.3  hold11003 BUFx4 39.3  hold11004 BUFx4 41.3  input4172 BUFx3 23.9
+            OR2x2 38.1  AO32x1 39.6  AO31x2 29.5  INVx1 15.9  BUFx6f (32 loads) 34.4  AO22x1 32.9
+
+The flow reported +18.6 ps for the same path. Its ECO stage reads the constraints before the routed
+parasitics, and its port budget counts from a register whose routed clock arrival is 303.8 ps against
+sign-off's 313.2 ps (+9.4 ps to the slack); its own extraction makes the data path 3.3 ps longer. No
+layout was changed for this; the path meets its target at every corner.
 
 Own checks
 ----------
@@ -210,7 +278,7 @@ registers unpaired
 ``u_ingress.in_packet`` and ``u_ingress.beat``, whose RTL is also unchanged. A fifth run with twice the
 budget and 8 threads (``EQUIVALENCE_WALL_S=3600 NUM_THREADS=8``, 2,322 s) ended the same way: the search
 spent its share at 2,320 s and the ladder left the same 56,914 compare points undecided, so more time
-alone does not decide it. Five attempts of three kinds have not decided it, and it stays open. The low-power revision's own proof against the compact
-derivative, with the same job file, took 28 s. What holds instead: sign-off's ``equiv`` and ``rtl``
-prove the routed netlist equal to this level's synthesis and RTL, and the locked bench, with ECO 1's and
-ECO 2's bench patches, is bit-exact on it.
+alone does not decide it. The low-power revision's own proof against the compact derivative, with the
+same job file, took 28 s. Run 029 found the cause (the stage hints describe this level's own reference,
+whose register cells are numbered apart from the earlier level's) and decided the proof module by module:
+every unit EQUIVALENT, and ``make signoff GRADE=gemv_ras`` now runs that proof in place of this one.

@@ -51,3 +51,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 027c,2026-12-24,b3afe60,sign-off (whole),12.5,0.0,15.3,0,0,8258,50576,parity-protected derivative whole run repeated with disk room: SIGNOFF PASS; 30 passed; faults 70 of 70 in 1418 s; record wrote the same 17 figures (027-ras.rst)
 028,2026-12-24,b3afe60,sign-off (whole and release),12.5,0.0,15.3,0,0,8258,50576,release 1.7 from a clone beside the lock: all eight layouts rebuilt to their final.def; gemv_ras whole and --release SIGNOFF PASS (31 checks; faults 70 of 70; record 19 of 19) with own checks but the proof (undecided); whole runs of gemv gemv_fast gemv_eco1 gemv_b gemv_b_eco2 gemv_compact gemv_compact_lp SIGNOFF PASS with lock (028-release-1.7.rst)
 027d,2026-12-24,c2e27ef,own proof (against the low-power revision),-,-,-,-,-,-,-,parity-protected derivative proof copy with narrowed stage hints: INCONCLUSIVE twice (1800 s budget at 4 threads; 3600 s at 8 threads); 56914 compare points undecided by the ladder (027-ras.rst)
+027e,2026-12-24,4353e09,timing analysis (r_ready setup),12.5,-,-,-,-,-,-,result port path of runs 025 and 027 timed again on sign-off's SS parasitics (+31.7 and +12.5 ps reproduced): cells +27.6 ps (third hold buffer +28.1; split fan-out driver +11.2) and clock reference -10.4 ps; flow +18.6 ps counts from an earlier reference register (027-ras.rst)
+029,2026-12-24,4353e09,own proof (module by module),-,-,-,-,-,-,-,parity-protected derivative against the low-power revision: 8 untouched modules identical in text; 21 units EQUIVALENT both ways in about 35 s; self-test finds a changed module and a planted lane term; lane trial with registers paired undecided (029-ras-module-proof.rst)
+030,2026-12-24,4353e09,formal proof (skid entry),-,-,-,-,-,-,-,parity-protected derivative: k-induction proves no arrival meets a full skid entry; covers reached; self-test fails on a credit reset to 3; ROB assertion passes the bench 15 of 15 (030-skid-proof.rst)

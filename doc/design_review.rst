@@ -11,8 +11,8 @@ the change to three slice registers. Rows 37 to 41 come from a review of the pla
 into the core gate), rows 78 to 91 from a review of the plan of ECO 2 (the sequence bit on
 ``r_data[47]``, in metal alone on revision B) in its first version, and rows 92 to 98 from a review of the
 plan of the compact derivative (``gemv_compact``), rows 99 to 106 from a review of the plan of its
-low-power revision (``gemv_compact_lp``), and rows 107 to 117 from a review of the plan and specification
-of the parity-protected derivative (``gemv_ras``). Each fix
+low-power revision (``gemv_compact_lp``), rows 107 to 117 from a review of the plan and specification
+of the parity-protected derivative (``gemv_ras``), and rows 118 to 122 from a review of release 1.7. Each fix
 is part of the plan or of the specification. Bench runs are named by their ``+test=`` plusarg, and each runs
 with ``+seed=N``.
 
@@ -772,3 +772,43 @@ with ``+seed=N``.
      - minor
      - Corrected in the plan.
      - plan
+   * - 118
+     - Release 1.7 signs ``gemv_ras`` off while ``make signoff GRADE=gemv_ras`` exits 2: the own proof against
+       the low-power revision ended undecided five times, yet ``signoff/pending`` was empty.
+     - serious
+     - The proof is decided module by module: untouched modules identical in text, the seven changed modules
+       (the top with untouched units as boxes) equivalent on the low-power ports, with a self-test that finds
+       a changed module and a planted lane term. ``make signoff GRADE=gemv_ras`` runs it and exits 0, and no
+       pending row is needed.
+     - run 029, ``make module-proof``, ``make module-proof-selftest``, release 1.7.1 (run 031)
+   * - 119
+     - The flat proof's diagnosis named unpaired registers of modules the patch does not touch
+       (``u_dispatch.pending``, ``u_ingress.in_packet``, ``u_ingress.beat``), and no cause was given.
+     - minor
+     - Cause found: the stage hints come from this level's own reference, whose register cells are numbered
+       apart from the low-power revision's (``in_packet`` is ``_8590_`` there and ``_8792_`` here), so the
+       hints pair the wrong registers. The netlist lines are in the record.
+     - run 029, Why the flat proof did not pair
+   * - 120
+     - The bench never meets an arrival at a full result skid entry, so a change that drops the ``skid_valid``
+       term of the arriving sequence bit would survive.
+     - minor
+     - The state is unreachable: a k-induction proof shows the credit count keeps the skid entry empty at
+       every arrival, with cover traces of the states the argument needs and a self-test on a wrong credit
+       reset; the derivative's ROB asserts it in every bench run. The change that drops the term is
+       equivalent, so no planted change is added.
+     - run 030, ``make skid-proof``, ``make skid-proof-selftest``, bench
+   * - 121
+     - Sign-off's worst setup at SS fell from +31.7 ps (run 025) to +12.5 ps (run 027) on the result port's
+       path while the flow reported +18.6 ps, and the record did not say why.
+     - minor
+     - Explained from the two paths timed again on sign-off's parasitics: a third hold buffer on ``r_ready``
+       (+28.1 ps) and a split driver of the 32 ``r_data`` enables (+11.2 ps), less a 10.4 ps earlier clock
+       reference for the port budget; the flow counts from an earlier reference register. No layout change.
+     - run 027e (027, Setup at the result port), ``make port-path``
+   * - 122
+     - Each run that decides something needs a record and a row, failed ones too.
+     - minor
+     - Rows 027e, 029, 030 and 031 with their records; the undecided lane trial with registers paired is in
+       run 029 (Trials).
+     - ``runs/runs.csv``

@@ -1667,7 +1667,7 @@ Function without faults
 The locked bench with ECO 1's and ECO 2's bench patches passes unchanged on the patched RTL: every result
 is bit-exact with the reference model, as in the low-power revision. The fault-injection tests are a
 bench patch of this level (``eco/ras_bench.patch``) that adds a phase behind ``+faults=1`` and changes no
-existing check. The project's own proof (``make equivalence-revision``) compares a proof copy of this level with the
+existing check. The project's own proof compares a proof copy of this level with the
 low-power revision's patched RTL. The copy is this level's RTL with ``arrive_poison`` tied to 0 in
 ``gemv_rob.sv`` before synthesis (no error from the checkers or the stored flag reaches the port); its
 netlist then has the bank macros narrowed to 32 bits, since ``wd_in[33:32]`` and ``rd_out[33:32]`` have
@@ -1676,9 +1676,18 @@ no counterpart, and the ROB's ``wdata_in[47:46]`` written 0, as the low-power re
 error every output, register and remaining macro pin is the low-power revision's. It cannot show that the
 checkers detect anything, or that they never raise false poison: every new flop reaches only the tied or
 narrowed points. A parity polarity or bit-order slip, or a flag that sticks, poisons fault-free rows, which
-the locked bench fails on; the injection tests show detection. The proof has not been decided: five runs,
-the last two with the synthesis stages narrowed as the netlist is, ended undecided within the budget (run
-027, Own checks), so this level rests on sign-off's ``equiv`` and ``rtl`` and on the locked bench.
+the locked bench fails on; the injection tests show detection. As one flat proof
+(``make equivalence-revision``) it was not decided in five runs (run 027, Own checks), because its stage
+hints describe this level's own reference, whose register cells are numbered apart from the low-power
+revision's. It is decided module by module (``make module-proof``, run 029): the eight modules that the
+patch leaves untouched are identical in text, and each of the seven changed modules, the top among them
+with the untouched units as boxes, is equivalent to its low-power counterpart on the low-power ports, with
+the new parity inputs free. In that proof copy the bank macro is the 256x32 one on bits 31:0, which
+leaves the macro models' width out of the claim.
+
+The ROB's credit count keeps the output skid entry empty whenever a result arrives, so the ``skid_valid``
+term of the sequence bit is 0 at every arrival. A formal proof on this level's RTL shows it (run 030), and
+the ROB asserts it in every bench run.
 
 Placement and global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

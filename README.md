@@ -50,7 +50,6 @@ empty, and `doc/releases.rst` has the history.
 
 Open:
 
-* `gemv_ras`: the own proof against the low-power revision on the proof copy ended undecided five times, the last two with its stage hints read (`runs/027-ras.rst`, Own checks).
 * `gemv_ras`: its standard cells draw 16.54 mW at full load and 0.197 mW idle, above the low-power revision's 16.19 and 0.193 mW; the parity logic adds 1.33 uW of leakage (`runs/027-ras.rst`, Own checks).
 * `gemv_ras` starts at 60.0% utilization with the wider banks, and its lanes' placement region is 2.27 um narrower (`doc/plan.rst`, Parity-protected derivative).
 * `gemv_ras`: the stored parity covers the banks and ROB entries only; the slice registers, pipeline and control flops and address faults are not covered (`doc/interface.rst`, Parity-protected derivative).
@@ -62,18 +61,19 @@ Open:
 * Of the low-power revision's 8.86 mW saving, 6.91 mW lie in SRAM models that charge every clock edge, and a real macro would save far less (`doc/plan.rst`, Low-power revision).
 * The worst hold path of revision B and ECO 2 (+10.0 ps at FF) is a scan hop out of `spare_76_flop`, and their `rst_n` path into the core gate holds only in part. The compact derivative fixes both at their cause (`runs/023-compact.rst`).
 * A fix of ECO 1's size, or one that needs a flop on the free-running clock, is beyond the spare cells (`doc/plan.rst`, Spare cells).
-* In ECO 2 and the compact derivative the bench never meets a full skid entry, so a mutant dropping the proved `skid_valid` term would survive, and the sequence bit shows one lost or repeated word, not two (`runs/020-eco2.rst`).
+* The sequence bit shows one lost or repeated word, not two (`runs/020-eco2.rst`). Its `skid_valid` term is 0 at every arrival, since the credit count keeps the result skid entry empty then: a formal proof shows it for `gemv_ras`, whose ROB also asserts it in every bench run (`runs/030-skid-proof.rst`). ECO 2 and the compact levels have the same credit and skid logic, so the same argument holds there, but the proof was run on `gemv_ras` only and their benches are unchanged.
 * The low-power revision's idle power meets its bound by 1.2 uW (0.1926 against 0.194 mW), since its larger ungated clock root takes back what Vt recovery saved in leakage (`runs/025-compact-lp.rst`).
 * `make ci` lays out neither ECO 1, revision B nor ECO 2 and routes no level. That is left to `make signoff` (`doc/building.rst`, Testing on every landing).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `c2e27ef`, with an empty
-HOME, it passed its 28 steps in 420 s on the 15-core machine, with a whole sign-off run of `gemv`
-running beside it (run 028). `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
+The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `4353e09`, with an empty
+HOME, it passed its 28 steps in 411 s on the 15-core machine; the derivative's proof step now adds the
+module-by-module proof and its checks step the skid entry proof. `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
 `doc/building.rst` gives the steps, build folders, build order, thread counts and where things are.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
-signed off), OpenROAD, KLayout, Verilator, Python 3, and the synthesis, place-and-route, equivalence and
+signed off), OpenROAD, KLayout, Verilator, Python 3, SymbiYosys with Yosys and Yices (the skid entry
+proof in `formal/`), and the synthesis, place-and-route, equivalence and
 four-state simulation tools named with their versions in `tools/README.rst`, which also says which tool runs
 each step. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.

@@ -10,6 +10,31 @@ as not applicable, which is no pass: release 1.5's first whole runs did so, and 
 clone, the new level runs ``make signoff GRADE=X`` and ``signoff run signoff/X.toml --release``, and
 every released level is rebuilt with ``make gds`` and its ``final.def`` compared with the recorded sum.
 
+Release 1.7.1: parity-protected derivative, proofs settled
+----------------------------------------------------------
+
+Release 1.7.1 is commit ``44889a6``. It changes no layout and no released level. The parity-protected
+derivative's own proof against the low-power revision, undecided as one flat proof in release 1.7, is
+decided module by module (run 029): the modules that its patch leaves untouched are identical in text,
+and the seven changed modules, the top among them, are equivalent to their low-power counterparts on the
+low-power ports. ``make signoff GRADE=gemv_ras`` runs it in place of the flat proof and exits 0, and
+``signoff/pending`` stays empty. The result skid entry is shown never to meet an arrival (run 030), by a
+formal proof and by an assertion in the derivative's ROB that every bench run checks; its synthesis
+netlist is unchanged. Run 027 now explains the setup drop at the result port from +31.7 to +12.5 ps.
+``make ci`` adds the module proof and the skid proof, each with its self-test, to the derivative's steps
+(28 steps in 411 s).
+
+The release was built in a clone of commit ``44889a6`` beside the lock (``signoff lock``: LOCK PASS).
+There every level rebuilt to its recorded ``final.def`` (``00b2467b...``, ``8bbafb87...``,
+``0272ebf9...``, ``c331d570...``, ``aee6d789...``, ``79612b3d...``, ``46c6164b...``, ``7fe31e53...``).
+``make signoff GRADE=gemv_ras`` ended its whole run in SIGNOFF PASS with 31 checks (``lock``, ``faults``
+and ``record`` among them) and then passed every own check, the module proof and the skid proof with their
+self-tests among them, and exited 0; ``signoff run signoff/gemv_ras.toml --release`` passed with 31
+checks. The whole sign-off runs of all seven earlier levels were repeated in the same clone, each ending in
+SIGNOFF PASS with ``lock`` judged; ECO 2's first run there was stopped by the kernel for memory with three
+runs side by side and was repeated (run 031, ``runs/031-release-1.7.1.rst``). Later commits change
+documents and run records only.
+
 Release 1.7: parity-protected derivative
 ----------------------------------------
 

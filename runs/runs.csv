@@ -54,3 +54,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 027e,2026-12-24,4353e09,timing analysis (r_ready setup),12.5,-,-,-,-,-,-,result port path of runs 025 and 027 timed again on sign-off's SS parasitics (+31.7 and +12.5 ps reproduced): cells +27.6 ps (third hold buffer +28.1; split fan-out driver +11.2) and clock reference -10.4 ps; flow +18.6 ps counts from an earlier reference register (027-ras.rst)
 029,2026-12-24,4353e09,own proof (module by module),-,-,-,-,-,-,-,parity-protected derivative against the low-power revision: 8 untouched modules identical in text; 21 units EQUIVALENT both ways in about 35 s; self-test finds a changed module and a planted lane term; lane trial with registers paired undecided (029-ras-module-proof.rst)
 030,2026-12-24,4353e09,formal proof (skid entry),-,-,-,-,-,-,-,parity-protected derivative: k-induction proves no arrival meets a full skid entry; covers reached; self-test fails on a credit reset to 3; ROB assertion passes the bench 15 of 15 (030-skid-proof.rst)
+031a,2026-12-24,44889a6,sign-off (whole),-,-,-,-,-,-,-,release 1.7.1 clone: ECO 2's first whole run stopped by the kernel for memory (exit 137) after 7 checks passed with three whole runs side by side; judged nothing; repeated in 031 (031-release-1.7.1.rst)
+031,2026-12-24,44889a6,sign-off (whole and release),12.5,0.0,15.3,0,0,8258,50576,release 1.7.1 from a clone beside the lock: all eight layouts rebuilt to their final.def; gemv_ras whole and --release SIGNOFF PASS (31 checks; faults 70 of 70; record 19 of 19) and make signoff exit 0 with the module proof and skid proof; whole runs of gemv gemv_fast gemv_eco1 gemv_b gemv_b_eco2 gemv_compact gemv_compact_lp SIGNOFF PASS with lock (031-release-1.7.1.rst)

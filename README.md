@@ -35,21 +35,24 @@ grade `gemv_fast`, ECO 1 `gemv_eco1`, revision B `gemv_b`, ECO 2 `gemv_b_eco2`, 
 | Mutants caught, whole / control | as sign-off requires | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 |
 | Spare reach (um) | 19.7 | | | | 17.4 | 19.656 | 17.4 | 18.6 | 17.8 |
 
-Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, whole run 027c at `b3afe60`), each a layout, its whole sign-off run and own checks, each ended in SIGNOFF PASS. `doc/building.rst` notes what the figures mean.
+Columns are runs 011 (commit `9e548a1`), 012 (`8f713e7`), 014 (`01a65d0`), 016 (`4cd0dba`), 020 (`93e2276`), 023 (`2b63009`), 025 (`307c4ce`) and 027 (layout at `97f3b30`, whole run 027c at `b3afe60`), each a layout, its whole sign-off run and own checks, each ended in SIGNOFF PASS. The parity column's whole run and own checks were repeated in release 1.7.1 (run 031) with the same figures. `doc/building.rst` notes what the figures mean.
 
 ## Status
 
-Release 1.7 is commit `b3afe60` (run 028, `runs/028-release-1.7.rst`). It adds the parity-protected
-derivative `gemv_ras` (run 027, `runs/027-ras.rst`), laid out in the low-power revision's die and pins. In a
-clone beside the lock all eight layouts rebuilt to their recorded `final.def`; the derivative's whole run
-and `--release` run ended in SIGNOFF PASS with its own checks but the proof below, and the whole runs of
-the seven earlier levels were repeated there, each ending in SIGNOFF PASS. Every released level has a
-`--release` run that ended in SIGNOFF PASS and meets every target in the table but the starting
-utilization of the compact levels (below), `signoff/pending` is
-empty, and `doc/releases.rst` has the history.
+Release 1.7.1 is commit `44889a6` (run 031, `runs/031-release-1.7.1.rst`). It changes no layout. The
+parity-protected derivative `gemv_ras` (run 027, `runs/027-ras.rst`, laid out in the low-power revision's
+die and pins) now has its own proof against the low-power revision decided module by module (run 029),
+so `make signoff GRADE=gemv_ras` passes its own checks and exits 0; the result skid entry is proved never
+to meet an arrival (run 030). In a clone beside the lock all eight layouts rebuilt to their recorded
+`final.def`; the derivative's whole and `--release` runs ended in SIGNOFF PASS with its own checks, and
+the whole runs of the seven earlier levels were repeated there, each ending in SIGNOFF PASS (ECO 2's on a
+second run, after the first was stopped for memory). Every released level has a `--release` run that ended in SIGNOFF PASS and meets every
+target in the table but the starting utilization of the compact levels (below), `signoff/pending` is
+empty, and `doc/releases.rst` has the history. Later commits change documents and run records only.
 
 Open:
 
+* `gemv_ras`: its own proof against the low-power revision (module by module) writes and reads the bank words' bits 31:0 only and ties false poison away, so how the parity bits are stored and read, and false poison, rest on the bench's fault phase, sign-off's `faults` and the locked bench (`runs/029-ras-module-proof.rst`).
 * `gemv_ras`: its standard cells draw 16.54 mW at full load and 0.197 mW idle, above the low-power revision's 16.19 and 0.193 mW; the parity logic adds 1.33 uW of leakage (`runs/027-ras.rst`, Own checks).
 * `gemv_ras` starts at 60.0% utilization with the wider banks, and its lanes' placement region is 2.27 um narrower (`doc/plan.rst`, Parity-protected derivative).
 * `gemv_ras`: the stored parity covers the banks and ROB entries only; the slice registers, pipeline and control flops and address faults are not covered (`doc/interface.rst`, Parity-protected derivative).

@@ -78,14 +78,16 @@ The neighbour on each side takes the stated share of the period, and the macro k
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output against a 10 fF load. The top's
 driver and load at each pin must be no weaker and no heavier. ``w_ready`` and ``r_valid`` come straight from
-flops, and ``w_valid`` and ``r_ready`` go only to the skid buffers' load enables. So both streams can
-transfer in every cycle with no combinational path through the macro.
+flops. ``w_valid`` and ``r_ready`` end on flops and, for ``w_valid``, on the enable of the input stage's
+clock gate, whose setup arc is in the Liberty view. So both streams can transfer in every cycle with no
+combinational path through the macro.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are M9 straps across the macro, and the top's grid connects to them from above or along
-them. Inside, the grid runs M1 and M2 rails, M5 straps, and M8 and M9 straps.
+them. Inside, the grid runs M1 and M2 rails, M5 straps, M6 and M7 strap pairs at 8.1 um and M8 and M9
+strap pairs at 16.2 um.
 
 The macro's static IR drop is held to 3% per rail, measured from its M9 pins, with its cells at the sustained
 workload's power and 1.2 mW for each bank macro and 0.8 mW for the ROB macro. Drops add through the levels,
@@ -104,7 +106,9 @@ stage inverts, and the length and inversion of each chain come from stitching an
 views. During shift the memories are neither read nor written and every clock gate is open. Capture is an
 ordinary functional cycle with ``scan_en`` low. Every chain ends on a flop that reset clears, so
 ``scan_out`` is known after reset. A reset must follow scan before functional use, since shift destroys the
-functional state.
+functional state. From the first cycle with ``scan_en`` at 1 until ``w_ready`` rises after the reset that
+follows, the stream ports are not specified: the sender keeps ``w_valid`` low and the receiver ignores
+``r_valid``.
 
 Hand-off views
 --------------

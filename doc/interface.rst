@@ -69,8 +69,9 @@ Both streams follow the usual valid/ready rules:
 * ``w_ready`` and ``r_valid`` come straight from flops, so neither depends on an input in the same cycle.
 * Once ``r_valid`` is 1, it stays 1 and ``r_data`` stays stable until the transfer or until E0 of a reset.
 
-Apart from reset and the progress bounds (see Progress), the specification does not fix the cycles in
-which ``w_ready`` or ``r_valid`` is 1. A bench must accept any pattern that keeps these rules.
+Apart from reset, the wait behind a CFG (see Configuration) and the progress bounds (see Progress), the
+specification does not fix the cycles in which ``w_ready`` or ``r_valid`` is 1. A bench must accept any
+pattern that keeps these rules.
 
 Input packets
 -------------
@@ -260,7 +261,8 @@ What the bit shows and what it does not:
   repeated word (the repeat carries the bit of the word before it), and any odd number of words lost or
   repeated between two words that are taken.
 * It does not show two words lost in a row, or any even number: the word after them carries the bit
-  expected. Nor does it show a word taken twice together with one lost, or results swapped in pairs.
+  expected. Nor does it show a swap of two results whose numbers have equal parity (results 1, 2, 3
+  taken as 3, 2, 1).
 * It does not show a result lost or dropped inside the engine before the output register, such as the
   results that a reset drops (see Reset): the count starts again at each reset, and the engine numbers the
   results that reach the port.
@@ -427,12 +429,13 @@ the result tag and in which lanes compute.
      - all lanes enabled
      - bit l set enables lane l. All bits zero enables all lanes.
 
-A ROW counts as outstanding from the acceptance of its header until its result has entered the output
+A ROW counts as outstanding from the cycle in which the parser takes its header from the input stage (a
+header held there behind a waiting CFG is not yet outstanding) until its result has entered the output
 buffer. A result that has been read from the ROB memory but has not yet entered the output buffer is still
 outstanding.
 
 A CFG waits until no ROW is outstanding and the output buffer is empty, then applies in one cycle. No later
-beat is taken into the engine until it has applied, so the input stage fills and ``w_ready`` falls. A CFG
+beat is taken into the engine until it has applied, so ``w_ready`` falls after at most one more beat. A CFG
 therefore takes effect after every result of an earlier ROW has been transferred on the output port, and
 before the next ROW header is parsed. The tag of a result is the tag of the last CFG accepted before its
 ROW header since the last reset, or 0 if there is none. The receiver must drain the results ahead of a CFG,
@@ -561,7 +564,8 @@ not seen at the ports. ``w_ready`` stays 1, ``r_valid`` stays 0 and ``r_data`` h
 A beat offered while the engine is idle is accepted and kept in the input skid buffer, which has a clock
 gate of its own. The core clock gate opens within two cycles of ``w_valid`` rising. A beat leaves the skid
 buffer only on an edge that the parser receives, so no beat is lost on wake-up or in the cycle in which the
-gate closes. The only effect of a wake-up at the ports is a latency of up to two more cycles.
+gate closes. Every port event that follows a beat offered to an idle engine comes at most two cycles
+later than it would in an engine that was not idle.
 
 Scan
 ----
@@ -570,13 +574,14 @@ In functional operation ``scan_en`` is 0 and ``scan_in`` is not used. In the RTL
 Layout stitches 8 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, and each chain ends on a flop that
 reset clears, so ``scan_out`` is known after reset. While ``scan_en`` is 1 the bank and ROB memories are
 neither read nor written, and every clock gate is open. Functional state is lost in a scan shift, so a reset
-follows it.
+follows it. From the first cycle with ``scan_en`` at 1 until ``w_ready`` rises after the reset that follows,
+the stream ports are not specified: the sender keeps ``w_valid`` low and the receiver ignores ``r_valid``.
 
 Throughput
 ----------
 
-In the sustained workload the engine accepts at least one ROW per 12.0 cycles, with any number of enabled
-lanes from 6 to ``LANES``, and also in a stream of tokens of exactly 3 ROWs. Three bench runs measure it.
+The engine accepts at least one ROW per 12.0 cycles both in the token mix below and in a stream of tokens
+of exactly 3 ROWs, at any number of enabled lanes from 6 to ``LANES``. Three bench runs measure it.
 ``workload`` (all ``LANES`` lanes) and ``sustained6`` (6 lanes enabled by a CFG mask) carry the token mix
 below. ``tokens3`` (all ``LANES`` lanes) carries tokens of exactly 3 ROWs, with ``r_ready`` 1 in every
 cycle, beats back to back, at least 1,000 ROWs, and random indices and data. In ``workload`` and
@@ -599,12 +604,12 @@ Counting from the 65th header keeps the first 64 slots, which fill at the input 
 Progress
 --------
 
-The engine must not stall for good while the sender and the receiver keep the rules above. Outside reset,
-while ``r_ready`` is 1, every ACT that the outstanding ROWs use has been accepted and every beat of
-those ROWs has been accepted:
+The engine must not stall for good while the sender and the receiver keep the rules above. Outside reset:
 
-* while a ROW is outstanding, a result is transferred within 2,000 cycles,
-* ``w_ready`` is not 0 for more than 10,000 cycles in a row.
+* while ROWs are outstanding, every ACT that they use has been accepted and every beat of them has been
+  accepted, a result is transferred within 2,000 cycles, counted over the cycles in which ``r_ready`` is 1,
+* ``w_ready`` is not 0 for more than 10,000 cycles in which ``w_valid`` and ``r_ready`` are both 1, while
+  every ACT that the outstanding ROWs use has been accepted.
 
 Both bounds are generous. The second is longer because an ACT or a CFG can wait for 64 rows to drain on
 one enabled lane.
@@ -614,8 +619,8 @@ Progress bounds
 
 The bench holds the engine to three tighter bounds as well. They follow from the read pipeline of the
 plan, in which a row takes at least 32 word reads and the eight banks give at most eight words a cycle,
-with about 20% to spare. Each holds outside reset, the first two while ``r_ready`` is 1 and the third at
-any ``r_ready``.
+with about 20% to spare. Each holds outside reset, the first two while ``r_ready`` stays 1 from that edge
+on and the third at any ``r_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +637,7 @@ any ``r_ready``.
        where L is the number of enabled lanes, or 8 if more are enabled
    * - every ROW accepted since the last reset has had its result transferred
      - ``w_ready`` is 1 from the third cycle after the last of those transfers (or from the rise of
-       ``w_ready`` at the end of a reset) until the next ROW header is accepted
+       ``w_ready`` at the end of a reset) until the next ROW header is transferred at the input port
 
 The third bound means that an engine with nothing in flight takes ACT, CFG and reserved beats at one a
 cycle, also when it wakes up from idle. A beat left in the input skid buffer when the core clock gate

@@ -358,7 +358,8 @@ um2. A 1.3:1 landscape rectangle of that area is about 154 x 118 um.
   rows. The east pins (66) are on M4 and M6 at mid-height. The south pins (19) are on M5 and M7, east of the
   south bank row, with ``clk`` at the hub's column.
 * Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 straps (also over the macros' M4 power
-  pins), M8 and M9 straps, and the block's power pins on M9.
+  pins), M6 and M7 strap pairs at 8.1 um, M8 and M9 strap pairs at 16.2 um, and the block's power pins on
+  M9.
 * Static IR drop is at most 3% per rail, analysed with 1.2 mW for each bank macro and 0.8 mW for the ROB
   macro (10.4 mW in all) on top of the cells' power in the sustained workload.
 

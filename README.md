@@ -66,11 +66,12 @@ Open:
 * A fix of ECO 1's size, or one that needs a flop on the free-running clock, is beyond the spare cells (`doc/plan.rst`, Spare cells).
 * The sequence bit shows one lost or repeated word, not two (`runs/020-eco2.rst`). Its `skid_valid` term is 0 at every arrival, since the credit count keeps the result skid entry empty then: a formal proof shows it for `gemv_ras`, whose ROB also asserts it in every bench run (`runs/030-skid-proof.rst`). ECO 2 and the compact levels have the same credit and skid logic, so the same argument holds there, but the proof was run on `gemv_ras` only and their benches are unchanged.
 * The low-power revision's idle power meets its bound by 1.2 uW (0.1926 against 0.194 mW), since its larger ungated clock root takes back what Vt recovery saved in leakage (`runs/025-compact-lp.rst`).
+* The throughput bound holds for tokens of exactly 3 ROWs at any number of enabled lanes from 6 to `LANES`, but the bench's `tokens3` run measures it with all lanes only; 6 enabled lanes are measured in the token mix (`sustained6`) only (`doc/interface.rst`, Throughput).
 * `make ci` lays out neither ECO 1, revision B nor ECO 2 and routes no level. That is left to `make signoff` (`doc/building.rst`, Testing on every landing).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `4353e09`, with an empty
+The test command is `make ci` (what `.ci/run` calls). On a clean clone of commit `9531c40`, with an empty
 HOME, it passed its 28 steps in 411 s on the 15-core machine; the derivative's proof step now adds the
 module-by-module proof and its checks step the skid entry proof. `make signoff GRADE=X` rebuilds a level from a clean checkout to GDS and signs it off.
 `doc/building.rst` gives the steps, build folders, build order, thread counts and where things are.
